@@ -1,0 +1,180 @@
+Avocet-ECE implementation plan
+==============================
+
+The engine is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C)
+as one row of five blocks: four copies of one hardened coding slice
+(``rs_slice``), two of them mirrored, around a flat spine (``rs_spine``). This
+page is the specification of how it is built. The ports and registers are in
+the interface specification.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Context
+     - Lanes (bytes of the beat)
+   * - ``u_slice0``
+     - west end
+     - far, R0
+     - 0 to 31
+   * - ``u_slice1``
+     - west of spine
+     - near, R0
+     - 32 to 63
+   * - ``u_slice2``
+     - east of spine
+     - near, MY
+     - 64 to 95
+   * - ``u_slice3``
+     - east end
+     - far, MY
+     - 96 to 127
+
+Slice
+-----
+
+The slice is a fixed-latency pipeline with no flow control of its own. The spine
+decides every step and sends one command a cycle to each slice.
+
+.. list-table:: Slice ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock
+   * - ``reset``
+     - in
+     - Synchronous reset, active high, from the spine's distribution register
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - Scan
+   * - ``north_wr_valid``, ``north_wr_data[255:0]``
+     - in
+     - Write beat from the page cache; captured whenever valid
+   * - ``north_rd_ready``
+     - in
+     - Pops the north queue when it is not empty
+   * - ``north_rd_data[255:0]``
+     - out
+     - Head of the north queue
+   * - ``south_in_valid``, ``south_in_data[255:0]``
+     - in
+     - Reply beat, written into the south input buffer
+   * - ``south_out_data[255:0]``
+     - out
+     - South output register
+   * - ``cmd_*``
+     - in
+     - Step command from the spine, loaded into the command register at every edge
+
+.. list-table:: Step command
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``cmd_step``
+     - 1
+     - Array step: multiply the source beat and accumulate into the stripe word
+   * - ``cmd_src``
+     - 1
+     - Source beat: 0 the write beat, 1 a south input buffer entry
+   * - ``cmd_entry``
+     - 3
+     - South input buffer entry
+   * - ``cmd_addr``
+     - 6
+     - Stripe word, 4 x slot + beat
+   * - ``cmd_first``
+     - 1
+     - First contribution: the product is written without reading the word
+   * - ``cmd_coef0``, ``cmd_coef1``
+     - 8 each
+     - Coefficients of rows 0 and 1
+   * - ``cmd_north``
+     - 2
+     - Result rows 0 and 1 go into the north queue at the write-back edge
+   * - ``cmd_south``
+     - 1
+     - Result row 0 goes to the south output at the write-back edge, row 1 one cycle later from the hold register
+   * - ``cmd_pass_north``
+     - 1
+     - The source beat goes into the north queue
+   * - ``cmd_pass_south``
+     - 1
+     - The source beat goes to the south output
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+Edges are counted from the cycle in which a reply beat is on the south pins
+(cycle 0), or in which a write beat is accepted on the north pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Slice
+     - Spine
+   * - 1
+     - Reply beat written into the south input buffer; write beat into the write input register
+     - Header captured; write acceptance registered
+   * - 2
+     - Command register loaded; write beat moved to the write stage register
+     - Slot, mask and coefficient look-up and the wire to the slices, in cycle 1
+   * - 3
+     - Source beat selected in cycle 2, both products registered; stripe word read; pass beat into the north queue or the south output register
+     -
+   * - 4
+     - Result = read word (or forwarded word, or 0 for a first contribution) XOR product, written back; rows into the north queue or row 0 to the south output and row 1 into the hold register
+     - ``north_rd_valid`` for a row
+   * - 5
+     - Row 1 from the hold register to the south output
+     -
+
+An accumulate to the word written one cycle earlier takes the forward register
+in place of the read data, because the stripe buffer writes and reads that word
+on the same edge. An accumulate two cycles later reads the written word.
+
+At one edge the north queue takes up to three entries: the rows of the previous
+step, then the pass beat of the current one. It holds eight 256-bit
+entries. The spine counts its free entries and issues a north-bound step only
+when the entries that the step loads are free at issue, counting entries in
+flight.
+
+Stripe buffer
+~~~~~~~~~~~~~
+
+Eight ``fakeregfile_64x64`` macros, each 64 words of 64 bits with separate read
+and write ports on one clock, sit behind ``stripe_ram``. Macro ``m`` holds row
+``m / 4`` for lanes ``8(m mod 4)`` to ``8(m mod 4) + 7``, so one read gives both
+rows of all 32 lanes. The read address is taken at edge 3 and the data follow
+0.22 ns after it (typical-only view, an estimate); the write is taken at edge 4.
+A read of the word being written on the same edge returns an undefined value.
+
+Spine
+-----
+
+The spine holds the command table, slot table, tag table, coefficient table,
+arrival masks, scoreboard queries, header builder and parser, credit counters,
+the ring node with its crossing, and the reset synchronizers and distribution.
+It issues one step a cycle. A write beat accepted at edge 1 has the array at
+cycle 1, because ``north_wr_ready`` was raised only when that cycle was free;
+otherwise the head of the south input buffer is taken when its step can be
+issued.
+
+Degraded read latency
+~~~~~~~~~~~~~~~~~~~~~
+
+From the last survivor of a word on the south pins (cycle 0), row 0 is on the
+north pins in cycle 4 and row 1 in cycle 5. With two lost data fragments and
+survivors in fragment order, the last fragment completes four words in
+consecutive cycles, and the eight rebuilt beats leave in cycles 1 to 8 after the
+last survivor beat. The limit of 8 cycles is met exactly.
