@@ -1,0 +1,67 @@
+// Multiply and accumulate array
+
+module rs_slice_lanes (
+  input  wire         clk,
+  input  wire         test_mode,
+  input  wire [7:0]   coefficient0,
+  input  wire [7:0]   coefficient1,
+  input  wire [255:0] source,
+  input  wire         product_enable,
+  input  wire [511:0] read_data,
+  input  wire         use_read,
+  input  wire         use_forward,
+  input  wire         forward_enable,
+  output wire [511:0] result
+);
+
+  wire [511:0] product_next;
+  wire [511:0] product;
+  wire [511:0] forward;
+  wire [511:0] accumulator;
+
+  // Multiply each byte lane by both row coefficients
+  genvar lane;
+  generate
+    for (lane = 0; lane < 32; lane = lane + 1) begin : g_lane
+      rs_gf_mul u_row0 (
+        .multiplier   (coefficient0),
+        .multiplicand (source[8*lane +: 8]),
+        .product      (product_next[8*lane +: 8])
+      );
+
+      rs_gf_mul u_row1 (
+        .multiplier   (coefficient1),
+        .multiplicand (source[8*lane +: 8]),
+        .product      (product_next[256 + 8*lane +: 8])
+      );
+    end
+  endgenerate
+
+  // Product register
+  rs_gated_register #(
+    .WIDTH (512)
+  ) u_product (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (product_enable),
+    .data_in   (product_next),
+    .data_out  (product)
+  );
+
+  // Choose the stripe word, the forwarded result or zero
+  assign accumulator = ({512{use_read}} & read_data) | ({512{use_forward}} & forward);
+
+  assign result = accumulator ^ product;
+
+  // Forward register
+  rs_gated_register #(
+    .WIDTH (512)
+  ) u_forward (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .enable    (forward_enable),
+    .data_in   (result),
+    .data_out  (forward)
+  );
+
+endmodule

@@ -1,0 +1,60 @@
+// South input buffer
+
+module rs_south_buffer (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         test_mode,
+  input  wire         write_valid,
+  input  wire [255:0] write_data,
+  input  wire         read_enable,
+  input  wire [2:0]   read_entry,
+  output wire [255:0] read_data
+);
+
+  reg  [2:0]    write_pointer;
+  wire          write_accept;
+  wire [2047:0] selected;
+
+  // Advance the write pointer on every accepted beat
+  assign write_accept = write_valid & ~reset;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 3'd0;
+    end else if (write_valid) begin
+      write_pointer <= write_pointer + 3'd1;
+    end
+  end
+
+  // Entries
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_entry
+      localparam [2:0] ENTRY = i;
+
+      wire         write_hit;
+      wire         read_hit;
+      wire [255:0] stored;
+
+      assign write_hit = write_accept & (write_pointer == ENTRY);
+      assign read_hit = read_enable & (read_entry == ENTRY);
+
+      rs_gated_register #(
+        .WIDTH (256)
+      ) u_entry (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .enable    (write_hit),
+        .data_in   (write_data),
+        .data_out  (stored)
+      );
+
+      assign selected[256*i +: 256] = stored & {256{read_hit}};
+    end
+  endgenerate
+
+  // Merge the selected entry
+  assign read_data = selected[255:0] | selected[511:256] | selected[767:512] | selected[1023:768]
+                   | selected[1279:1024] | selected[1535:1280] | selected[1791:1536] | selected[2047:1792];
+
+endmodule
