@@ -429,12 +429,17 @@ the data.
    * - 7:0
      - register address
 
-A request whose hop count is not 0 leaves the node one cycle later with the count
-less one. A response passes unchanged. A request with hop count 0 is taken by
+A request whose hop count is not 0 leaves the node with the count less one, and a
+response passes unchanged. Either leaves one cycle after it arrived, or three
+cycles after while the node is sending its own response. A third valid word in a
+row is dropped, and a lone word is passed on. A request with hop count 0 is taken by
 the node, which makes the register access in the core domain and then sends a
 response with the same address, hop count 0, its status, and the register value
-(read) or the written data (write) in the data word. The ring master keeps one
-message in flight. A request for the node that arrives while it holds another is
+(read) or the written data (write, also when refused) in the data word. The
+response leaves after an idle output cycle in which nothing is being forwarded,
+so under back-to-back traffic it waits until the ring is quiet. A request with
+hop count 0 and no data word is dropped without a response. The ring master
+keeps one message in flight. A request for the node that arrives while it holds another is
 returned in its place as a busy response.
 
 .. list-table:: Registers
@@ -459,7 +464,7 @@ returned in its place as a busy response.
    * - 0x04
      - ``DROPPED``
      - RW
-     - Reply beats dropped, saturating at 0xFFFF; a write clears it
+     - Reply beats dropped, saturating at 0xFFFF; a write clears it, and a beat dropped in the cycle of the write counts after the clear
    * - 0x10 * (e + 1) + w
      - ``COEF``
      - RW
