@@ -2245,9 +2245,9 @@ module rs_engine_tb;
   integer cs_issued = 0;
   integer cs_served = 0;
 
-  task automatic core_step(input integer op, input integer a, input integer b, input integer c,
-                           input integer d, input integer e, input integer f);
-    integer mine;
+  // A started step holds the process until it is finished, so one step is open at a time
+  task automatic core_step_start(input integer op, input integer a, input integer b, input integer c,
+                                 input integer d, input integer e, input integer f);
     begin
       while (cs_pending) @(negedge clk);
       cs_pending = 1'b1;
@@ -2259,9 +2259,21 @@ module rs_engine_tb;
       cs_e = e;
       cs_f = f;
       cs_issued = cs_issued + 1;
-      mine = cs_issued;
-      while (cs_served < mine) @(negedge clk);
+    end
+  endtask
+
+  task automatic core_step_finish;
+    begin
+      while (cs_served < cs_issued) @(negedge clk);
       cs_pending = 1'b0;
+    end
+  endtask
+
+  task automatic core_step(input integer op, input integer a, input integer b, input integer c,
+                           input integer d, input integer e, input integer f);
+    begin
+      core_step_start(op, a, b, c, d, e, f);
+      core_step_finish();
     end
   endtask
 
@@ -2310,6 +2322,16 @@ module rs_engine_tb;
     core_step(3, count, w_write, w_read, w_degraded, w_cancel, 0);
   endtask
 
+  // Random traffic beside the test thread, which must start no other core step before the finish
+  task automatic random_traffic_start(input integer count, input integer w_write, input integer w_read,
+                                      input integer w_degraded, input integer w_cancel);
+    core_step_start(3, count, w_write, w_read, w_degraded, w_cancel, 0);
+  endtask
+
+  task automatic random_traffic_finish;
+    core_step_finish();
+  endtask
+
   task automatic wait_idle(input integer limit, input integer credits);
     core_step(4, limit, credits, 0, 0, 0, 0);
   endtask
@@ -2355,6 +2377,121 @@ module rs_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Background processes
+
+  // Steps that run beside the test thread go to processes started once, and the
+  // bench has no fork ... join. Verilator loses a fork's join variable when it
+  // splits generated functions (--output-split-cfuncs), as sign-off builds do.
+  // The test thread hands a step over and then runs its own part, so the handed
+  // step starts when the test thread first waits, as a second fork branch would.
+
+  // Power-on ring reset release
+  reg ring_power_on_go = 1'b0;
+  reg ring_power_on_done = 1'b0;
+
+  initial begin : ring_power_on
+    wait (ring_power_on_go);
+    repeat (4) @(posedge ring_clk);
+    #0.9;
+    ring_rst_n = 1'b1;
+    ring_power_on_done = 1'b1;
+  end
+
+  // South output credits starved in bursts
+  integer starve_count = 0;
+  integer starve_gap = 0;
+  integer starve_gap_spread = 0;
+  integer starve_length = 0;
+  integer starve_length_spread = 0;
+  integer starve_issued = 0;
+  integer starve_done = 0;
+
+  task automatic starve_start(input integer count, input integer gap, input integer gap_spread,
+                              input integer length, input integer length_spread);
+    begin
+      starve_count = count;
+      starve_gap = gap;
+      starve_gap_spread = gap_spread;
+      starve_length = length;
+      starve_length_spread = length_spread;
+      starve_issued = starve_issued + 1;
+    end
+  endtask
+
+  task automatic starve_finish;
+    wait (starve_done == starve_issued);
+  endtask
+
+  initial begin : starve_process
+    integer i;
+    forever begin
+      wait (starve_done != starve_issued);
+      for (i = 0; i < starve_count; i = i + 1) begin
+        cycles(starve_gap + rnd(starve_gap_spread));
+        out_starve_until = cycle + starve_length + rnd(starve_length_spread);
+      end
+      starve_done = starve_done + 1;
+    end
+  end
+
+  // Core reset pulse after a number of core cycles
+  integer core_pulse_wait = 0;
+  integer core_pulse_issued = 0;
+  integer core_pulse_done = 0;
+
+  task automatic core_reset_start(input integer wait_cycles);
+    begin
+      core_pulse_wait = wait_cycles;
+      core_pulse_issued = core_pulse_issued + 1;
+    end
+  endtask
+
+  task automatic core_reset_finish;
+    wait (core_pulse_done == core_pulse_issued);
+  endtask
+
+  initial begin : core_reset_process
+    forever begin
+      wait (core_pulse_done != core_pulse_issued);
+      cycles(core_pulse_wait);
+      core_reset_pulse(100 + rnd(800));
+      core_pulse_done = core_pulse_done + 1;
+    end
+  end
+
+  // Ring reset pulse after some core cycles, then some ring cycles, with a core reset beside it on request
+  integer ring_pulse_core_wait = 0;
+  integer ring_pulse_ring_wait = 0;
+  reg     ring_pulse_with_core = 1'b0;
+  integer ring_pulse_issued = 0;
+  integer ring_pulse_done = 0;
+
+  task automatic ring_reset_start(input integer core_wait, input integer ring_wait, input integer with_core);
+    begin
+      ring_pulse_core_wait = core_wait;
+      ring_pulse_ring_wait = ring_wait;
+      ring_pulse_with_core = (with_core != 0);
+      ring_pulse_issued = ring_pulse_issued + 1;
+    end
+  endtask
+
+  task automatic ring_reset_finish;
+    wait (ring_pulse_done == ring_pulse_issued);
+  endtask
+
+  initial begin : ring_reset_process
+    forever begin
+      wait (ring_pulse_done != ring_pulse_issued);
+      cycles(ring_pulse_core_wait);
+      repeat (ring_pulse_ring_wait) @(negedge ring_clk);
+      if (ring_pulse_with_core) core_reset_start(0);
+      ring_reset_pulse();
+      if (ring_pulse_with_core) core_reset_finish();
+      ring_pulse_done = ring_pulse_done + 1;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Power-on: both resets at their minimum length
 
   // Both resets fall just after time 0 so that their asynchronous assertion is an edge
@@ -2363,18 +2500,11 @@ module rs_engine_tb;
       #0.2;
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
-      fork
-        begin
-          repeat (4) @(posedge ring_clk);
-          #0.9;
-          ring_rst_n = 1'b1;
-        end
-        begin
-          repeat (8) @(posedge clk);
-          #(period_ns * 0.3);
-          rst_n = 1'b1;
-        end
-      join
+      ring_power_on_go = 1'b1;
+      repeat (8) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      wait (ring_power_on_done);
       wait_engine_up();
       while (ring_release_edges < 4) @(negedge ring_clk);
       note("out of power-on reset");
@@ -2463,22 +2593,14 @@ module rs_engine_tb;
 
       note("writes with the south output credits starved");
       set_traffic_knobs(1);
-      fork
-        begin
-          for (i = 0; i < 24; i = i + 1) begin
-            get_tag(0, 59, t);
-            get_page(0, PAGES - 1, 1, VERSIONS, p);
-            do_write(t, p);
-            cycles(rnd(40));
-          end
-        end
-        begin
-          for (i = 0; i < 6; i = i + 1) begin
-            cycles(100 + rnd(300));
-            out_starve_until = cycle + 200 + rnd(400);
-          end
-        end
-      join
+      starve_start(6, 100, 300, 200, 400);
+      for (i = 0; i < 24; i = i + 1) begin
+        get_tag(0, 59, t);
+        get_page(0, PAGES - 1, 1, VERSIONS, p);
+        do_write(t, p);
+        cycles(rnd(40));
+      end
+      starve_finish();
       wait_idle(40000, 1);
 
       note("reading the written pages back");
@@ -2775,30 +2897,24 @@ module rs_engine_tb;
 
       note("random traffic with long north stalls");
       rd_gap = 20;
-      fork
-        random_traffic(60, 25, 40, 25, 0);
-        begin
-          for (i = 0; i < 5; i = i + 1) begin
-            cycles(200 + rnd(400));
-            rd_stall_until = cycle + 300 + rnd(500);
-          end
-        end
-      join
+      random_traffic_start(60, 25, 40, 25, 0);
+      for (i = 0; i < 5; i = i + 1) begin
+        cycles(200 + rnd(400));
+        rd_stall_until = cycle + 300 + rnd(500);
+      end
+      random_traffic_finish();
       wait_idle(40000, 1);
 
       note("south output credits starved during writes and reads");
       rd_gap = 0;
       si_gap = 20;
       out_gap = 60;
-      fork
-        random_traffic(50, 50, 40, 10, 0);
-        begin
-          for (i = 0; i < 5; i = i + 1) begin
-            cycles(100 + rnd(300));
-            out_starve_until = cycle + 300 + rnd(300);
-          end
-        end
-      join
+      random_traffic_start(50, 50, 40, 10, 0);
+      for (i = 0; i < 5; i = i + 1) begin
+        cycles(100 + rnd(300));
+        out_starve_until = cycle + 300 + rnd(300);
+      end
+      random_traffic_finish();
       wait_idle(40000, 1);
     end
   endtask
@@ -3004,15 +3120,12 @@ module rs_engine_tb;
       note("pattern entry loaded while traffic uses the others");
       tp_rtt = 60;
       tp_jitter = 40;
-      fork
-        random_traffic(50, 25, 35, 40, 0);
-        begin
-          cycles(300);
-          load_entry(1, pair_image(3, 7), 1);
-          cycles(200);
-          load_entry(4, pair_image(2, 9), 0);
-        end
-      join
+      random_traffic_start(50, 25, 35, 40, 0);
+      cycles(300);
+      load_entry(1, pair_image(3, 7), 1);
+      cycles(200);
+      load_entry(4, pair_image(2, 9), 0);
+      random_traffic_finish();
       wait_idle(20000, 1);
 
       note("a write to an entry in use is refused");
@@ -3036,13 +3149,10 @@ module rs_engine_tb;
       wait_idle(5000, 1);
 
       note("node map changed during traffic");
-      fork
-        random_traffic(50, 40, 40, 20, 0);
-        begin
-          cycles(150);
-          load_node_map(1, 1);
-        end
-      join
+      random_traffic_start(50, 40, 40, 20, 0);
+      cycles(150);
+      load_node_map(1, 1);
+      random_traffic_finish();
       wait_idle(20000, 1);
 
       note("a degraded read on an entry that is not valid waits while others pass");
@@ -3284,27 +3394,17 @@ module rs_engine_tb;
       set_traffic_knobs(0);
       junk_in_reset = 1'b1;
       peer_delay = 2 + rnd(13);
-      fork
-        begin
-          if (with_ring) begin
-            fork
-              core_reset_pulse(100 + rnd(800));
-              ring_reset_pulse();
-            join
-          end else begin
-            core_reset_pulse(100 + rnd(800));
-          end
-        end
-        begin
-          while (!reset_active) @(negedge clk);
-          flush_command_queue();
-          get_tag(0, 59, t);
-          get_page(0, PAGES - 1, 0, VERSIONS, p);
-          do_read(t, p, 0);
-          do_query(60, 5);
-          if (!with_ring) ring_expect_read(REG_VALID, 16'd0);
-        end
-      join
+      core_reset_start(0);
+      if (with_ring) ring_reset_start(0, 0, 0);
+      while (!reset_active) @(negedge clk);
+      flush_command_queue();
+      get_tag(0, 59, t);
+      get_page(0, PAGES - 1, 0, VERSIONS, p);
+      do_read(t, p, 0);
+      do_query(60, 5);
+      if (!with_ring) ring_expect_read(REG_VALID, 16'd0);
+      core_reset_finish();
+      if (with_ring) ring_reset_finish();
       wait_engine_up();
       junk_in_reset = 1'b0;
       if (with_ring) ring_first_access();
@@ -3346,23 +3446,20 @@ module rs_engine_tb;
         note("ring reset alone in mid-traffic");
         configure(0, 0);
         random_traffic(20, 30, 40, 30, 0);
-        fork
-          random_traffic(15, 30, 40, 30, 0);
-          begin
-            cycles(rnd(100));
-            ring_reset_pulse();
-          end
-          begin
-            while (ring_rst_n) @(negedge ring_clk);
-            @(negedge ring_clk);
-            ring_in_valid = 1'b1;
-            ring_in_data = {RING_READ, 4'd0, 2'd0, REG_ID};
-            @(negedge ring_clk);
-            ring_in_data = 16'd0;
-            @(negedge ring_clk);
-            ring_in_valid = 1'b0;
-          end
-        join
+        random_traffic_start(15, 30, 40, 30, 0);
+        ring_reset_start(rnd(100), 0, 0);
+
+        // Send a read request into the ring reset
+        while (ring_rst_n) @(negedge ring_clk);
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = {RING_READ, 4'd0, 2'd0, REG_ID};
+        @(negedge ring_clk);
+        ring_in_data = 16'd0;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_reset_finish();
+        random_traffic_finish();
         ring_first_access();
         ring_expect_read(REG_VALID, 16'h001F);
         ring_expect_read(8'h80, node_mem[0]);
@@ -3383,18 +3480,12 @@ module rs_engine_tb;
       for (k = 0; k <= dur + 2; k = k + 1) begin
         v = 1 + (k % 62);
         peer_delay = 2 + rnd(13);
-        fork
-          begin
-            ring_access(RING_WRITE, 8'h89, v, status, value);
-            sent_at = ring_start_time;
-            answered_at = ring_last_time;
-            if (status != 0) fail($sformatf("ring write across a core reset returned status %0d", status));
-          end
-          begin
-            cycles(k);
-            core_reset_pulse(100 + rnd(800));
-          end
-        join
+        core_reset_start(k);
+        ring_access(RING_WRITE, 8'h89, v, status, value);
+        sent_at = ring_start_time;
+        answered_at = ring_last_time;
+        if (status != 0) fail($sformatf("ring write across a core reset returned status %0d", status));
+        core_reset_finish();
         wait_engine_up();
         ring_read(8'h89, value);
         if (value != 0 && value != v) fail($sformatf("node register holds %0d after a write of %0d across a core reset", value, v));
@@ -3413,13 +3504,9 @@ module rs_engine_tb;
       note("ring reset at each cycle offset of a ring register write");
       for (k = 0; k <= 16; k = k + 1) begin
         v = 1 + (k % 62);
-        fork
-          ring_access(RING_WRITE, 8'h87, v, status, value);
-          begin
-            repeat (k) @(negedge ring_clk);
-            ring_reset_pulse();
-          end
-        join
+        ring_reset_start(0, k, 0);
+        ring_access(RING_WRITE, 8'h87, v, status, value);
+        ring_reset_finish();
         ring_first_access();
         ring_read(8'h87, value);
         if (status == 0 && value != v) fail("ring write answered before the ring reset but not made");
@@ -3430,16 +3517,9 @@ module rs_engine_tb;
       for (k = 0; k <= 16; k = k + 1) begin
         v = 1 + (k % 62);
         peer_delay = 2 + rnd(13);
-        fork
-          ring_access(RING_WRITE, 8'h86, v, status, value);
-          begin
-            repeat (k) @(negedge ring_clk);
-            fork
-              ring_reset_pulse();
-              core_reset_pulse(100 + rnd(800));
-            join
-          end
-        join
+        ring_reset_start(0, k, 1);
+        ring_access(RING_WRITE, 8'h86, v, status, value);
+        ring_reset_finish();
         wait_engine_up();
         ring_first_access();
         ring_read(8'h86, value);
@@ -3604,20 +3684,17 @@ module rs_engine_tb;
       for (round = 0; round < 6; round = round + 1) begin
         note($sformatf("random mix, round %0d", round));
         set_traffic_knobs(1);
-        fork
-          random_traffic(45, 25, 35, 20, 8);
-          begin
-            cycles(rnd(300));
-            if (round % 2 == 1) begin
-              a = rnd(10);
-              b = rnd(9);
-              if (b >= a) b = b + 1;
-              load_entry(1 + rnd(4), pair_image(a, b), 0);
-            end else begin
-              write_node(rnd(10), rnd(64));
-            end
-          end
-        join
+        random_traffic_start(45, 25, 35, 20, 8);
+        cycles(rnd(300));
+        if (round % 2 == 1) begin
+          a = rnd(10);
+          b = rnd(9);
+          if (b >= a) b = b + 1;
+          load_entry(1 + rnd(4), pair_image(a, b), 0);
+        end else begin
+          write_node(rnd(10), rnd(64));
+        end
+        random_traffic_finish();
         wait_idle(30000, 1);
       end
     end
