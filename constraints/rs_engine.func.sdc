@@ -1,0 +1,98 @@
+# rs_engine functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file macros have a typical view only, so they carry 10%. They
+# are seen only when the slices are timed flat with the engine, since the
+# engine's own run reads each slice as one block.
+set register_files [get_lib_cells -quiet */fakeregfile_64x64]
+if {[llength $register_files]} {
+  set_timing_derate -early 0.90 -cell_delay $register_files
+  set_timing_derate -late 1.10 -cell_delay $register_files
+}
+
+# Scan shift and the clock gates' test enable are off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads at the engine's edges
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set north_outputs [get_ports {north_cmd_ready north_wr_ready north_rd_valid
+  north_rd_data[*] north_rd_tag[*] north_rd_line[*] north_query_ready
+  north_grant_valid north_grant_tag[*] north_grant_line[*]
+  north_done_valid north_done_tag[*] north_done_status[*]}]
+set south_outputs [get_ports {south_out_valid south_out_data[*] south_out_frag[*]
+  south_out_beat[*] south_out_header_valid south_out_header[*]
+  south_in_credit south_link_ready}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set scan_outputs [get_ports scan_out[*]]
+set_load 4 $north_outputs
+set_load 8 $south_outputs
+set_load 4 $ring_outputs
+set_load 4 $scan_outputs
+
+# Core clock interfaces
+set outside [at_mean_arrival clk]
+
+# North: page cache, 400 ps outside the engine
+set north_inputs [get_ports {north_cmd_valid north_cmd_data[*] north_wr_valid
+  north_wr_data[*] north_rd_ready north_query_valid north_query_tag[*]
+  north_query_line[*]}]
+set_input_delay {*}$outside -max 400 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max 400 $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# South: node transport across a channel, 550 ps outside the engine
+set south_inputs [get_ports {south_in_valid south_in_data[*] south_in_header[*]
+  south_out_credit south_peer_ready}]
+set_input_delay {*}$outside -max 550 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 550 $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs
+
+# Scan and test
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Ring clock interface, 2000 ps outside the engine
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_outside -max 2000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 2000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Ring node crossing
+# The node's request and the core's acknowledge each pass a two-flop
+# synchronizer, and the address, data and status they qualify are held
+# stable until the other side has seen them. Bound every path between the two
+# clocks to one core period, so that the held bits settle before the
+# synchronized strobe is used, and drop the hold check, which has no meaning
+# between unrelated clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Asynchronous resets
+# rst_n and ring_rst_n reach only the clear pins of their synchronizers, which
+# release on a clock edge of their own. Bound the pin-to-clear delay to one
+# core period and drop the hold check, which has no edge to refer to.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,0 +1,212 @@
+Slice port budgets
+==================
+
+One slice netlist and one constraint set serve all four slice contexts: near
+and far from the spine, normal and mirrored. Each slice port therefore carries
+a pair of budgets. The maximum is the latest arrival (or the latest required
+time outside the slice) over the four contexts at the slow corner (SS), and
+the minimum is the earliest over the four contexts at the fast corner (FF),
+less 5 ps that the slice keeps as hold margin for flat timing. Both count
+from the mean clock arrival at the slice's registers, which the engine's
+clock tree places at the spine's mean arrival at both corners.
+
+The budgets below are the first set, written from Liberty before the first
+flat run. The first flat run revises every budget once, and the revision is
+tabulated beside these figures.
+
+Delay terms
+-----------
+
+Every term comes from the kit's Liberty and the platform's layer RC, as
+``flow/budgets.tcl`` computes them with ``sta``. You can rerun it after a
+change of driver, wire layer or length.
+
+The driver of a slice pin inside the engine is a ``BUFx4_ASAP7_75t_R``, the
+engine's port driver. A spine register is an ``SDFHx2_ASAP7_75t_L``. The slice
+loads each wire with its own port buffer (``BUFx2_ASAP7_75t_L``). Wires that
+run along the north strip between the spine and the slices are taken on M6
+(11.9 ohm and 0.176 fF per um), and their distributed delay is 0.4 rcL\ :sup:`2`.
+
+.. list-table:: Terms at each corner (ps)
+   :header-rows: 1
+
+   * - Wire
+     - Length (um)
+     - Corner
+     - Clock to output
+     - Driver into the wire
+     - Wire
+   * - Short M5, engine pin to slice pin
+     - 10
+     - SS / FF
+     - 56.8 / 28.7
+     - 46.0 / 20.5
+     - 0.1 / 0.1
+   * - Spine to the near slice
+     - 85
+     - SS / FF
+     - 56.8 / 28.7
+     - 67.0 / 30.5
+     - 6.0 / 6.0
+   * - Spine to the far slice
+     - 200
+     - SS / FF
+     - 56.8 / 28.7
+     - 93.0 / 42.9
+     - 33.4 / 33.4
+
+The far slice's pins in the middle of its north edge lie about 200 um from the
+spine's centre. The near slice's lie one slice width (106 um) and one
+channel (10 um) closer.
+
+Wires to the far slice are not repeated. The repeated-wire delay of The
+Optimal Design of Ultra Deep Submicron Global Interconnect under Crosstalk
+Constraint (section 2.1, equation 1), with the BUFx4's 1.4 kohm and 0.51 fF,
+gives 15 ps for 200 um, because it leaves out each repeater's own delay. One
+repeater halfway costs two driver delays into 100 um (about 150 ps at SS),
+more than the 126 ps of the single driver.
+
+Budgets
+-------
+
+The data pins lie straight below and above the engine's pins, so their wire
+is the short M5 wire and the engine's own port budget (north 400 ps, south
+550 ps, both with a minimum of 0) comes on top of one buffer. The read ready
+and the reply valid enter the engine once, above and below the spine, and
+reach each slice through a driver and the spine-to-slice wire. The step
+command and the reset leave spine registers. The step command is driven
+combinationally by the spine's cycle-1 look-up, so its maximum is set by what
+the slice needs rather than by the look-up. The slice loads ``cmd_*`` into the
+command register through its port buffer alone. It keeps 120 ps of the cycle
+(30 ps of uncertainty, the port buffer, the wire to the register and its
+setup time), and the spine's look-up has the 667 ps that remain after the
+far wire.
+
+.. list-table:: Functional mode (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Driver
+     - Wire
+     - Latest context at SS
+     - Max
+     - Earliest context at FF
+     - Min
+   * - ``cmd_*``
+     - spine look-up, BUFx4
+     - 85 to 200 um
+     - 56.8 + look-up + 93.0 + 33.4, look-up at most 667
+     - 850
+     - 28.7 + 30.5 + 6.0 - 5 (no look-up)
+     - 60
+   * - ``reset``
+     - spine register, BUFx4
+     - 85 to 200 um
+     - 56.8 + 93.0 + 33.4 = 183.2
+     - 190
+     - 28.7 + 30.5 + 6.0 - 5 = 60.2
+     - 60
+   * - ``north_wr_valid``, ``north_wr_data``
+     - engine pin, BUFx4
+     - 10 um
+     - 400 + 46.0 + 0.1 = 446.1
+     - 450
+     - 0 + 20.5 + 0.1 - 5 = 15.6
+     - 15
+   * - ``north_rd_ready``
+     - engine pin, BUFx4, BUFx4
+     - 10 um, then 85 to 200 um
+     - 400 + 46.0 + 93.0 + 33.4 = 572.4
+     - 575
+     - 0 + 20.5 + 30.5 + 6.0 - 5 = 52.0
+     - 50
+   * - ``north_rd_data`` (out)
+     - engine buffer to its pin
+     - 10 um
+     - 400 + 46.0 + 0.1 = 446.1
+     - 450
+     - 0 + 20.5 + 0.1 - 5 = 15.6
+     - 15
+   * - ``south_in_data``
+     - engine pin, BUFx4
+     - 10 um
+     - 550 + 46.0 + 0.1 = 596.1
+     - 600
+     - 0 + 20.5 + 0.1 - 5 = 15.6
+     - 15
+   * - ``south_in_valid``
+     - engine pin, BUFx4, BUFx4
+     - 10 um, then 85 to 200 um
+     - 550 + 46.0 + 93.0 + 33.4 = 722.4
+     - 725
+     - 0 + 20.5 + 30.5 + 6.0 - 5 = 52.0
+     - 50
+   * - ``south_out_data`` (out)
+     - engine buffer to its pin
+     - 10 um
+     - 550 + 46.0 + 0.1 = 596.1
+     - 600
+     - 0 + 20.5 + 0.1 - 5 = 15.6
+     - 15
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - engine pin, BUFx4, BUFx4
+     - 10 um, then 85 to 200 um
+     - 400 + 46.0 + 93.0 + 33.4 = 572.4
+     - 575
+     - 0 + 20.5 + 30.5 + 6.0 - 5 = 52.0
+     - 50
+   * - ``scan_out`` (out)
+     - BUFx4 to the engine pin
+     - 85 to 200 um, then 10 um
+     - 400 + 46.0 + 93.0 + 33.4 = 572.4
+     - 575
+     - 0 + 20.5 + 30.5 + 6.0 - 5 = 52.0
+     - 50
+
+An output's maximum is the time that the engine needs after the slice pin, and
+its minimum is the engine's shortest delay after the pin, which only helps
+hold.
+
+In scan shift mode the engine's pins carry 3000 ps in and out, with a minimum
+of 0, so the pins that come from the engine's edge take 3000 ps plus the same
+buffer and wire terms: 3050 ps for the data pins and 3175 ps for the shared
+and scan pins. The spine still drives ``cmd_*`` and ``reset`` as in functional
+mode, and they keep their functional budgets. Every minimum is the functional
+one.
+
+.. list-table:: Scan shift mode (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Max
+     - Min
+   * - ``cmd_*``
+     - 850
+     - 60
+   * - ``reset``
+     - 190
+     - 60
+   * - ``north_wr_valid``, ``north_wr_data``, ``south_in_data``, ``north_rd_data`` (out), ``south_out_data`` (out)
+     - 3050
+     - 15
+   * - ``north_rd_ready``, ``south_in_valid``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (out)
+     - 3175
+     - 50
+
+Drivers and loads
+-----------------
+
+Every slice input is driven by a ``BUFx4_ASAP7_75t_R``, clocks included, and
+every output sees 4 fF: the engine's buffer and the short M5 wire to it.
+
+What the slice must do with them
+--------------------------------
+
+The budgets leave the slice the rest of the 1000 ps cycle less 30 ps of setup
+uncertainty. Two ports leave little:
+
+* ``cmd_*`` arrive at 850 ps, so each must go through its port buffer straight
+  into the command register.
+* ``north_rd_ready`` arrives at 575 ps and leaves 395 ps, less setup, for
+  everything that it steers in the north queue, including the fan-out to the
+  256 bits of each entry.
