@@ -1,28 +1,18 @@
 // GF(2^8) multiplier
 
 module rs_gf_mul (
-  input  wire [7:0] multiplier,
-  input  wire [7:0] multiplicand,
-  output wire [7:0] product
+  input  wire [63:0] powers,
+  input  wire [7:0]  multiplicand,
+  output wire [7:0]  product
 );
 
-  wire [63:0] power;
   wire [63:0] term;
 
-  // Form multiplier times x^i, reduced by 0x11D
-  assign power[7:0] = multiplier;
-
+  // Keep the powers selected by the multiplicand bits
   genvar i;
   generate
-    for (i = 1; i < 8; i = i + 1) begin : g_power
-      assign power[8*i +: 8] = {power[8*i-2 -: 7], 1'b0} ^ ({8{power[8*i-1]}} & 8'h1d);
-    end
-  endgenerate
-
-  // Keep the powers selected by the multiplicand bits
-  generate
     for (i = 0; i < 8; i = i + 1) begin : g_term
-      assign term[8*i +: 8] = power[8*i +: 8] & {8{multiplicand[i]}};
+      assign term[8*i +: 8] = powers[8*i +: 8] & {8{multiplicand[i]}};
     end
   endgenerate
 

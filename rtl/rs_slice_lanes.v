@@ -14,23 +14,38 @@ module rs_slice_lanes (
   output wire [511:0] result
 );
 
+  wire [63:0]  powers0;
+  wire [63:0]  powers1;
   wire [511:0] product_next;
   wire [511:0] product;
   wire [511:0] forward;
   wire [511:0] accumulator;
+
+  // Form each coefficient times x^i, reduced by 0x11D, once for all 32
+  // lanes, so that the late source beat meets only an AND and an XOR tree.
+  assign powers0[7:0] = coefficient0;
+  assign powers1[7:0] = coefficient1;
+
+  genvar i;
+  generate
+    for (i = 1; i < 8; i = i + 1) begin : g_power
+      assign powers0[8*i +: 8] = {powers0[8*i-2 -: 7], 1'b0} ^ ({8{powers0[8*i-1]}} & 8'h1d);
+      assign powers1[8*i +: 8] = {powers1[8*i-2 -: 7], 1'b0} ^ ({8{powers1[8*i-1]}} & 8'h1d);
+    end
+  endgenerate
 
   // Multiply each byte lane by both row coefficients
   genvar lane;
   generate
     for (lane = 0; lane < 32; lane = lane + 1) begin : g_lane
       rs_gf_mul u_row0 (
-        .multiplier   (coefficient0),
+        .powers       (powers0),
         .multiplicand (source[8*lane +: 8]),
         .product      (product_next[8*lane +: 8])
       );
 
       rs_gf_mul u_row1 (
-        .multiplier   (coefficient1),
+        .powers       (powers1),
         .multiplicand (source[8*lane +: 8]),
         .product      (product_next[256 + 8*lane +: 8])
       );
