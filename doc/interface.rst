@@ -145,13 +145,16 @@ on ``north_done``. A write, read or degraded read that names a busy tag is
 refused, as is an unknown opcode: it is accepted and reported done at once with
 status 3, and has no other effect.
 
-A write and a degraded read each take one of the 16 page slots. When no slot is
-free such a command waits at the port with ``north_cmd_ready`` low, and commands
-behind it wait too. A read takes no slot, and up to 64 commands can be busy.
+A write and a degraded read each take one of the 16 page slots. A read takes no
+slot, and up to 64 commands can be busy.
 
-``north_cmd_ready`` is high whenever the engine is out of reset, except while a
-write or degraded read waits for a slot, or a cancel waits for an earlier cancel
-to finish.
+The engine holds at most one accepted command that cannot go on yet, and keeps
+``north_cmd_ready`` low while it holds one. A write or degraded read cannot go on
+without a free slot, a read or degraded read without room in the request queue,
+and a cancel while an earlier cancel is unfinished. So one
+command more than the free slots can be accepted, and it waits inside the
+engine with the commands behind it waiting at the port. ``north_cmd_ready``
+rises again at most two cycles after the resource is freed.
 
 Commands take effect in the order accepted. A read or degraded read sends no
 request until every write accepted before it has sent its last parity beat, so

@@ -106,7 +106,10 @@ decides every step and sends one command a cycle to each slice.
      - Result row 0 goes to the south output at the write-back edge, row 1 one cycle later from the hold register
    * - ``cmd_pass_north``
      - 1
-     - The source beat goes into the north queue
+     - The pass beat (south input buffer entry ``cmd_pass_entry``) goes into the north queue
+   * - ``cmd_pass_entry``
+     - 3
+     - South input buffer entry of the pass beat
    * - ``cmd_pass_south``
      - 1
      - The source beat goes to the south output
@@ -130,7 +133,7 @@ Edges are counted from the cycle in which a reply beat is on the south pins
      - Command register loaded; write beat moved to the write stage register
      - Slot, mask and coefficient look-up and the wire to the slices, in cycle 1
    * - 3
-     - Source beat selected in cycle 2, both products registered; stripe word read; pass beat into the north queue or the south output register
+     - Source beat selected in cycle 2, both products registered; stripe word read; pass beat into the north queue; write beat into the south output register
      -
    * - 4
      - Result = read word (or forwarded word, or 0 for a first contribution) XOR product, written back; rows into the north queue or row 0 to the south output and row 1 into the hold register
@@ -165,10 +168,18 @@ Spine
 The spine holds the command table, slot table, tag table, coefficient table,
 arrival masks, scoreboard queries, header builder and parser, credit counters,
 the ring node with its crossing, and the reset synchronizers and distribution.
-It issues one step a cycle. A write beat accepted at edge 1 has the array at
-cycle 1, because ``north_wr_ready`` was raised only when that cycle was free;
-otherwise the head of the south input buffer is taken when its step can be
-issued.
+Each cycle it issues at most one array step and one pass beat, on two lanes of
+the step command. The array lane takes a write beat or a survivor, and the pass
+lane sends a south input buffer entry north, so that written pages and healthy
+reads each keep one beat a cycle. A write beat accepted at edge 1 has the array
+at cycle 1, because ``north_wr_ready`` was raised only when that cycle was free;
+otherwise the oldest survivor in the south input buffer is taken when its step
+can be issued. The pass lane takes the oldest entry that waits to go north: a
+healthy reply at once, a data survivor once its step has been issued. It issues
+nothing in a cycle whose array step loads rows into the north queue, so rebuilt
+rows always enter the queue ahead of pass beats issued after them. Buffer
+entries are freed, and their credits returned, in arrival order once both their
+step and their pass are done.
 
 Degraded read latency
 ~~~~~~~~~~~~~~~~~~~~~
