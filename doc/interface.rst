@@ -161,14 +161,22 @@ request until every write accepted before it has sent its last parity beat, so
 a read never overtakes an earlier write of the same page. The transport must
 keep requests and fragments to each node in the order sent.
 
+The page cache must keep three rules that the engine does not check. It must
+not write a page while a read of that page is busy, because a later write is
+not held behind an earlier read's requests. It must not offer a write or
+degraded read while all 16 slots are held by its busy commands, because the
+command would wait at the port ahead of the cancel that could free a slot. It
+must only query lines of reads that it has seen accepted.
+
 A degraded read whose pattern entry is not valid takes its slot and waits; its
 requests go out once the entry is valid. Other commands are not held by it.
 
 A cancel names a tag. On a busy read or degraded read it stops that read: no
 more of its requests are sent, every later reply for it is dropped, its slot is
 freed with a new generation, and the tag is reported done with status 1 once
-every beat of the tag already in the north queue has left. On any other tag it
-is reported done at once with status 2.
+every beat of the tag already in the north queue or on its way there has left.
+This one completion stands for both the read and the cancel. On any other tag a
+cancel is reported done at once with status 2.
 
 North port: write beats
 -----------------------
@@ -276,6 +284,8 @@ waiting queries leave one a cycle, in no fixed order.
 A tag is reported done exactly once for each accepted command: a write when its
 last parity beat has left south, a read or degraded read in the cycle its last
 line leaves north, a cancel as described above, and a refused command at once.
+A tag's generation advances when its read or degraded read is reported done or
+cancelled, and a slot's when the slot is freed.
 Completions that meet leave one a cycle, in no fixed order. The page cache may
 reuse a tag in the cycle after it is reported done.
 
@@ -367,7 +377,11 @@ and dropped otherwise. It is dropped when its kind is not a reply, or:
 * for a read, when the tag is not being read, the generation is not the tag's,
   the fragment is above 7, or that line has already been taken.
 
-Every dropped beat adds one to the ``DROPPED`` register.
+Every dropped beat adds one to the ``DROPPED`` register. A beat is judged when
+it leaves the buffer, so a beat that waits there while its tag or slot changes
+generation is dropped. Because generations have four bits, the transport must
+deliver or discard every reply before its tag or slot has been reused fifteen
+times.
 
 Header format
 -------------
