@@ -111,3 +111,44 @@ Findings
      - Loading a pattern entry takes ten ring writes. A degraded read that names the entry after the first five takes a slot, locks the entry in use and rebuilds with a mix of old and new coefficients, with complete masks.
      - Each entry has a valid bit. Coefficient writes are refused while the entry is valid or in use. A command that names an invalid entry takes its slot and waits without holding other commands.
      - ``ring``
+
+Changes after the plan
+----------------------
+
+Each change to the plan's architecture was read through the same cases before
+it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - medium
+     - The plan kept the line scoreboard per slot, but healthy reads take no slot, so a query on a healthy read had nothing to wait on.
+     - The scoreboard and the line mask are kept per tag, for every read. Up to eight queries wait in a table and are granted as their line leaves north.
+     - ``scoreboard``
+   * - A2
+     - medium
+     - Without a completion, the page cache could not tell when a written page had reached the nodes, when a cancel had taken effect, or when a tag could be reused.
+     - A completion port (``north_done_*``) reports each command once, with a status.
+     - every run
+   * - A3
+     - medium
+     - Fragments 7, 8 and 9 of a written page interleave on the south port, and only beat 0 of each carries a header, so the transport could not tell which fragment a beat belongs to.
+     - Each south output beat carries its fragment and beat on ``south_out_frag`` and ``south_out_beat``.
+     - ``write``
+   * - A4
+     - high
+     - With one step a cycle, healthy replies shared the step command with write beats, so writes and reads together took 161 cycles a page. When the last survivor of a word was a data fragment, its pass beat entered the north queue ahead of the rebuilt rows, and a rebuilt line left 11 cycles after its survivor.
+     - The step command has a pass lane with its own buffer entry. The pass lane is idle in a cycle whose array step loads rows, so rebuilt rows stay ahead of later pass beats.
+     - ``workload``, ``accumulate``
+   * - A5
+     - medium
+     - A write waiting for a slot ahead of the cancel that would free one deadlocks the engine when every slot is held by a degraded read that cannot complete. A write of a page while a read of it is busy can store a fragment before the read's request for it.
+     - The page cache must not offer a write or degraded read while every slot is held by its busy commands, and must not write a page while a read of it is busy. Both rules are in the interface specification.
+     - protocol model (``make model``)

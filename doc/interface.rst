@@ -164,7 +164,7 @@ keep requests and fragments to each node in the order sent.
 The page cache must keep three rules that the engine does not check. It must
 not write a page while a read of that page is busy, because a later write is
 not held behind an earlier read's requests. It must not offer a write or
-degraded read while all 16 slots are held by its busy commands, because the
+degraded read while every slot is held by its busy commands, because the
 command would wait at the port ahead of the cancel that could free a slot. It
 must only query lines of reads that it has seen accepted.
 
