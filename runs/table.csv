@@ -5,3 +5,12 @@ slice-scan-enable/free,4_global_place,-1.0804,-2102.44,,,,,
 slice-north-queue/before,5_place,-0.1406,-245.54,0.0268,,,7303,34854
 slice-north-queue/after,5_place,0.0198,0.00,0.0268,,,7264,34859
 slice-place,5_place,0.0239,0.00,0.0269,,,7381,35792
+engine-place-1,5_place,-0.4456,-1702.16,0.0301,,,8189,61495
+engine-place-1/repair,5_place,-0.3395,-949.53,,,,8201,61800
+engine-place-2,5_place,-0.0749,-1.08,0.0349,,,7774,55492
+engine-place-3,5_place,-0.0563,-0.53,0.0382,,,7805,56005
+engine-place-3/full-repair,5_place,-0.0563,-0.53,0.0382,,,7806,56005
+engine-place-3/spine-55,5_place,-0.0460,-0.26,0.0326,,,7749,55452
+engine-place-3/spine-60,5_place,-0.0218,-0.37,0.0342,,,7753,55472
+engine-place-4,5_place,-0.0243,-0.17,0.0335,,,7732,55757
+engine-place-5,5_place,-0.0310,-0.28,0.0355,,,7744,55818

@@ -1,0 +1,91 @@
+# Engine session set-up
+
+set build $::env(ENGINE_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set views $::env(SLICE_VIEWS)
+file mkdir $build
+
+# Read the technology, the cells and the slice abstract
+proc read_physical {} {
+  global platform views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $views/rs_slice.lef
+}
+
+# Read the slow corner's cells and the slice's view for it
+proc read_libraries {} {
+  global platform views
+  source $platform/liberty_suppressions.tcl
+  foreach vt {LVT RVT} {
+    foreach file [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+  read_liberty $views/rs_slice_ss.lib
+}
+
+# Open the previous stage's database with timing
+proc load_stage {odb} {
+  global platform
+  puts "stage: reading $odb"
+  read_db $odb
+  read_libraries
+  read_sdc $::env(ENGINE_SDC)
+  source $platform/setRC.tcl
+}
+
+# Same cell set as synthesis, without the flops that have no scan twin
+proc set_engine_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*}
+}
+
+# Find the spine's rows, between u_slice1 and u_slice2
+proc spine_box {} {
+  set block [ord::get_db_block]
+  set west [[[$block findInst u_slice1] getBBox] xMax]
+  set east [[[$block findInst u_slice2] getBBox] xMin]
+  set south [[[$block findInst u_slice1] getBBox] yMin]
+  set north [[[$block findInst u_slice1] getBBox] yMax]
+  set x0 $east
+  set x1 $west
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $south && [$box yMax] <= $north && [$box xMin] >= $west && [$box xMax] <= $east} {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+    }
+  }
+  return [list $x0 $south $x1 $north]
+}
+
+# Place globally with the given cells fenced into the spine
+# The fence holds only while the cells are spread, so that repair and clock
+# buffers, which join no group, are legalized where they are needed.
+proc place_fenced {names args} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block spine]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[spine_box]
+  set group [odb::dbGroup_create $region spine]
+  foreach name $names {
+    $group addInst [$block findInst $name]
+  }
+  global_placement {*}$args
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# List the synthesized cells that the spine fence holds
+proc spine_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$inst isFixed] && [$master getType] eq "CORE"} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
