@@ -64,11 +64,21 @@ set_output_delay {*}$outside -max 550 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # Scan and test
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Chain 11 holds the ring domain's flops, so its ports count from ring_clk.
+set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2]
+  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+  scan_in[10]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+  scan_out[10]}]
 set_input_delay {*}$outside -max 400 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 400 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -max 400 $scan_core_outputs
+set_output_delay {*}$outside -min 0 $scan_core_outputs
+set_input_delay {*}[at_mean_arrival ring_clk] -max 400 [get_ports scan_in[11]]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports scan_in[11]]
+set_output_delay {*}[at_mean_arrival ring_clk] -max 400 [get_ports scan_out[11]]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports scan_out[11]]
 
 # Ring clock interface, 2000 ps outside the engine
 set ring_outside [at_mean_arrival ring_clk]

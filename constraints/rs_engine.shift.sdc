@@ -37,18 +37,24 @@ set south_outputs [get_ports {south_out_valid south_out_data[*] south_out_frag[*
   south_out_beat[*] south_out_header_valid south_out_header[*]
   south_in_credit south_link_ready}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set scan_outputs [get_ports scan_out[*]]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+  scan_out[10]}]
+set scan_ring_output [get_ports scan_out[11]]
 set_load 4 $north_outputs
 set_load 8 $south_outputs
 set_load 4 $ring_outputs
 set_load 4 $scan_outputs
+set_load 4 $scan_ring_output
 
 # Core clock interfaces, 3000 ps outside the engine in shift
 set outside [at_mean_arrival clk]
 set core_inputs [get_ports {north_cmd_valid north_cmd_data[*] north_wr_valid
   north_wr_data[*] north_rd_ready north_query_valid north_query_tag[*]
   north_query_line[*] south_in_valid south_in_data[*] south_in_header[*]
-  south_out_credit south_peer_ready scan_en test_mode scan_in[*]}]
+  south_out_credit south_peer_ready scan_en test_mode scan_in[0] scan_in[1]
+  scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+  scan_in[9] scan_in[10]}]
 set core_outputs [concat $north_outputs $south_outputs $scan_outputs]
 set_input_delay {*}$outside -max 3000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
@@ -56,8 +62,10 @@ set_output_delay {*}$outside -max 3000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Ring clock interface, 3000 ps outside the engine in shift
+# Chain 11 holds the ring domain's flops, so its ports count from ring_clk.
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[11]}]
+set ring_outputs [concat $ring_outputs $scan_ring_output]
 set_input_delay {*}$ring_outside -max 3000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 3000 $ring_outputs
