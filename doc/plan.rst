@@ -189,3 +189,69 @@ north pins in cycle 4 and row 1 in cycle 5. With two lost data fragments and
 survivors in fragment order, the last fragment completes four words in
 consecutive cycles, and the eight rebuilt beats leave in cycles 1 to 8 after the
 last survivor beat. The limit of 8 cycles is met exactly.
+
+Sizes and margins
+-----------------
+
+The figures below come from the first synthesis and placement runs named with
+each; the engine's floorplan page gives the die, row, channel, strip and pin
+figures in full, and the budget page the slice port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+     - Run
+   * - Slice cells
+     - 34,944 synthesized, 35,792 placed (with port buffers), 6,204 flops
+     - ORFS synthesis, flat, LVT and RVT
+     - ``slice-place``
+   * - Slice outline
+     - 105.8 um x 128.5 um (core 105.35 um x 126.36 um)
+     - Synthesized area with scan flops at 56%, plus 3% for placement repair
+     - ``slice-place``
+   * - Slice utilization
+     - 55.4% after placement
+     - Target 56%
+     - ``slice-place``
+   * - Slice north pins
+     - 516 on 105.8 um, 4.3 M5 tracks (0.048 um) a pin
+     - Two data buses, the step command, clock, reset, scan
+     - ``engine-place-5``
+   * - Spine cells
+     - 49,666 synthesized with 16 slots
+     - ORFS synthesis, slices as black boxes
+     - ``engine-place-5``
+   * - Spine width
+     - 91.6 um
+     - Synthesized area at 55% of its rows
+     - ``engine-place-5``
+   * - Channels, strips
+     - 2.2 um channels, 7.6 um north and 5.4 um south strips
+     - Halo of the slices' edges; rows for port buffers and the command bus
+     - ``engine-place-5``
+   * - Die
+     - 523.6 um x 141.5 um
+     - Four slices, spine, channels and strips
+     - ``engine-place-5``
+   * - Cells as placed, whole engine
+     - 4 x 35,792 + 55,818 = 199,000
+     - Port buffers included
+     - ``slice-place``, ``engine-place-5``
+
+The engine comes out at about 199,000 cells against the planned 113,000. The
+slice is 1.5 times its 24,000-cell estimate, mostly in the multiply array and
+the queues, and the spine 3.5 times its 14,000, mostly in the 64-tag tables
+(line masks and generations) and the request queue, which the specification
+added after the plan. The page slots are therefore set to 12, the fewest that
+the requirements accept, which comes nearest to the planned size. At a
+1.5 us node round trip, 12 slots sustain 12 x 4 KB / 1.5 us = 33 GB/s of
+degraded reads. The power density, bump pitch and strap widths wait for the
+first power run of the routed levels.
+
+The slice width must carry its north and south pins. At 516 pins on the north
+edge and one M5 track of 0.048 um a pin, the slice would need 24.8 um, and at
+the plan's 2.9 tracks a pin 72 um, so the area-driven width of 105.8 um leaves
+4.3 tracks a pin.

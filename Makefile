@@ -1,0 +1,46 @@
+# Avocet-ECE build
+SHELL := /bin/bash
+export TMPDIR := /tmp
+JOBS ?= 8
+
+.PHONY: all ci ci-function ci-unit ci-flow ci-early cases test-model
+
+all: ci
+
+include flow/Makefile
+include flow/rs_engine/Makefile
+include model/Makefile
+
+# Generate testbench vectors
+cases:
+	python3 model/make_cases.py
+
+# Run the model's own checks
+test-model:
+	python3 model/test_model.py
+
+# Bench and lock at each level
+ci-function:
+	signoff run signoff/rs_engine.toml --only lock,design,bench -j $(JOBS) --out build/ci/engine-function
+	signoff run signoff/rs_slice.toml --only lock,design,bench -j $(JOBS) --out build/ci/slice-function
+
+# Unit bench of the ring node, crossing and register file
+ci-unit:
+	mkdir -p build/ci/unit
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ring_tb \
+	  --Mdir build/ci/unit/obj -o ring_tb tests/unit/ring_tb.v rtl/cell_sync.v rtl/rs_reset.v \
+	  rtl/rs_ring_node.v rtl/rs_ring_bridge.v rtl/rs_regfile.v > build/ci/unit/build.log 2>&1 \
+	  || { tail -20 build/ci/unit/build.log; exit 1; }
+	build/ci/unit/obj/ring_tb > build/ci/unit/run.log; grep -v '^- ' build/ci/unit/run.log | tail -3
+	grep -v '^- ' build/ci/unit/run.log | tail -1 | grep -qx 'BENCH PASS'
+
+# Both levels through placement, with their target checks
+ci-flow: slice-check engine-check
+
+# Constraints and taps before routing, every level
+ci-early: ci-flow
+	signoff run signoff/rs_slice.toml --early build/rs_slice/5_place.odb -j $(JOBS) --out build/ci/slice-early
+	signoff run signoff/rs_engine.toml --early build/rs_engine/5_place.odb -j $(JOBS) --out build/ci/engine-early
+
+ci: test-model ci-unit ci-function ci-flow ci-early
+	@echo "ci: every step passed"
