@@ -11,6 +11,7 @@ module rs_command #(
   input  wire [95:0]        north_cmd_data,
   // verilator lint_on UNUSEDSIGNAL
   output reg                north_cmd_ready,
+  output wire               command_taken,
   input  wire [63:0]        tag_active,
   input  wire [63:0]        tag_reading,
   input  wire [255:0]       tag_generation,
@@ -62,6 +63,7 @@ module rs_command #(
   wire             in_busy;
   wire             in_known;
   wire             in_refused;
+  wire             in_reading;
 
   reg              buffer_valid;
   reg  [3:0]       buffer_opcode;
@@ -103,6 +105,7 @@ module rs_command #(
   assign in_opcode = north_cmd_data[95:92];
   assign in_tag = north_cmd_data[91:86];
   assign take_in = north_cmd_valid & north_cmd_ready;
+  assign command_taken = take_in;
 
   // Busy tags, including the one the buffer makes busy in this cycle
   always @* begin
@@ -118,8 +121,6 @@ module rs_command #(
   // Look up the tag ahead for a cancel
   // A read that ends or is cancelled in this cycle is not counted, and one
   // that the buffer accepts in this cycle is.
-  wire in_reading;
-
   assign in_reading = (tag_reading[in_tag] & ~(read_done_valid & (read_done_tag == in_tag)) & ~(cancel_start & (buffer_tag == in_tag))) | (accept_valid & buffer_opcode[1] & (buffer_tag == in_tag));
 
   // Command buffer

@@ -60,6 +60,7 @@ module rs_engine (
   wire [1:0] cmd_north;
   wire       cmd_south;
   wire       cmd_pass_north;
+  wire [2:0] cmd_pass_entry;
   wire       cmd_pass_south;
 
   // Spine
@@ -117,6 +118,7 @@ module rs_engine (
     .cmd_north              (cmd_north),
     .cmd_south              (cmd_south),
     .cmd_pass_north         (cmd_pass_north),
+    .cmd_pass_entry         (cmd_pass_entry),
     .cmd_pass_south         (cmd_pass_south)
   );
 
@@ -145,6 +147,7 @@ module rs_engine (
     .cmd_north      (cmd_north),
     .cmd_south      (cmd_south),
     .cmd_pass_north (cmd_pass_north),
+    .cmd_pass_entry (cmd_pass_entry),
     .cmd_pass_south (cmd_pass_south)
   );
 
@@ -173,6 +176,7 @@ module rs_engine (
     .cmd_north      (cmd_north),
     .cmd_south      (cmd_south),
     .cmd_pass_north (cmd_pass_north),
+    .cmd_pass_entry (cmd_pass_entry),
     .cmd_pass_south (cmd_pass_south)
   );
 
@@ -201,6 +205,7 @@ module rs_engine (
     .cmd_north      (cmd_north),
     .cmd_south      (cmd_south),
     .cmd_pass_north (cmd_pass_north),
+    .cmd_pass_entry (cmd_pass_entry),
     .cmd_pass_south (cmd_pass_south)
   );
 
@@ -229,6 +234,7 @@ module rs_engine (
     .cmd_north      (cmd_north),
     .cmd_south      (cmd_south),
     .cmd_pass_north (cmd_pass_north),
+    .cmd_pass_entry (cmd_pass_entry),
     .cmd_pass_south (cmd_pass_south)
   );
 

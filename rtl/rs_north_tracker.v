@@ -3,20 +3,19 @@
 module rs_north_tracker (
   input  wire        clk,
   input  wire        reset,
-  input  wire        issue_valid,
-  input  wire        issue_pass,
-  input  wire [1:0]  issue_rows,
-  input  wire [5:0]  issue_tag,
-  input  wire [4:0]  issue_pass_line,
-  input  wire [4:0]  issue_row0_line,
-  input  wire [4:0]  issue_row1_line,
-  input  wire [2:0]  issue_last,
-  input  wire [1:0]  issue_need,
+  input  wire [1:0]  rows_valid,
+  input  wire [5:0]  rows_tag,
+  input  wire [4:0]  row0_line,
+  input  wire [4:0]  row1_line,
+  input  wire        pass_valid,
+  input  wire [5:0]  pass_tag,
+  input  wire [4:0]  pass_line,
+  input  wire [2047:0] tag_lines,
   input  wire        north_rd_ready,
   output reg         north_rd_valid,
   output reg  [5:0]  north_rd_tag,
   output reg  [4:0]  north_rd_line,
-  output reg  [2:0]  north_room,
+  output reg  [1:0]  north_room,
   output wire [3:0]  occupancy_next,
   output wire        pop,
   input  wire [63:0] tag_reading,
@@ -29,19 +28,24 @@ module rs_north_tracker (
   output wire        query_present
 );
 
-  // Steps in flight: the pass beat lands two edges after issue, the rows three
+  // Entries in flight: the pass beat lands two edges after issue, the rows three
+  // Rows and a pass beat are never issued in the same cycle, so the first
+  // stage holds one tag.
   reg        first_pass;
   reg  [1:0] first_rows;
   reg  [5:0] first_tag;
   reg  [4:0] first_pass_line;
   reg  [4:0] first_row0_line;
   reg  [4:0] first_row1_line;
-  reg  [2:0] first_last;
   reg  [1:0] second_rows;
   reg  [5:0] second_tag;
   reg  [4:0] second_row0_line;
   reg  [4:0] second_row1_line;
   reg  [1:0] second_last;
+  reg  [63:0] tag_full;
+  wire        first_full;
+  wire [2:0]  first_last;
+  integer     i;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -49,23 +53,35 @@ module rs_north_tracker (
       first_rows <= 2'd0;
       second_rows <= 2'd0;
     end else begin
-      first_pass <= issue_valid & issue_pass;
-      first_rows <= issue_valid ? issue_rows : 2'd0;
+      first_pass <= pass_valid;
+      first_rows <= rows_valid;
       second_rows <= first_rows;
     end
   end
 
   always @(posedge clk) begin
-    first_tag <= issue_tag;
-    first_pass_line <= issue_pass_line;
-    first_row0_line <= issue_row0_line;
-    first_row1_line <= issue_row1_line;
-    first_last <= issue_last;
+    first_tag <= (|rows_valid) ? rows_tag : pass_tag;
+    first_pass_line <= pass_line;
+    first_row0_line <= row0_line;
+    first_row1_line <= row1_line;
     second_tag <= first_tag;
     second_row0_line <= first_row0_line;
     second_row1_line <= first_row1_line;
     second_last <= first_last[2:1];
   end
+
+  // Mark the tag's last entry
+  // The tag table holds the lines taken up to the previous cycle, so an entry
+  // in the first stage is the tag's last when every line of the page is taken.
+  // The last one loaded by the issue is row 1, row 0 or the pass beat.
+  always @* begin
+    for (i = 0; i < 64; i = i + 1) begin
+      tag_full[i] = &tag_lines[32*i +: 32];
+    end
+  end
+
+  assign first_full = tag_full[first_tag];
+  assign first_last = {first_full & first_rows[1], first_full & first_rows[0] & ~first_rows[1], first_full & first_pass};
 
   // Queue entries: last flag, tag and line
   reg  [2:0]  read_pointer;
@@ -82,7 +98,6 @@ module rs_north_tracker (
   wire [2:0]  next_pointer;
   wire [11:0] next_entry;
   reg  [11:0] head_next;
-  integer     i;
 
   assign pop = north_rd_ready & north_rd_valid;
 
@@ -152,16 +167,16 @@ module rs_north_tracker (
   reg  [3:0] credits;
   wire [3:0] credits_next;
 
-  assign credits_next = credits - (issue_valid ? {2'd0, issue_need} : 4'd0) + {3'd0, pop};
+  assign credits_next = credits - {3'd0, rows_valid[0]} - {3'd0, rows_valid[1]} - {3'd0, pass_valid} + {3'd0, pop};
   assign occupancy_next = 4'd8 - credits_next;
 
   always @(posedge clk) begin
     if (reset) begin
       credits <= 4'd8;
-      north_room <= 3'b000;
+      north_room <= 2'b00;
     end else begin
       credits <= credits_next;
-      north_room <= {credits_next >= 4'd3, credits_next >= 4'd2, credits_next >= 4'd1};
+      north_room <= {credits_next >= 4'd2, credits_next >= 4'd1};
     end
   end
 

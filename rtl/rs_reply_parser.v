@@ -1,4 +1,4 @@
-// Reply header FIFO and look-up
+// Reply headers, array lane and pass lane
 
 module rs_reply_parser #(
   parameter SLOTS = 16
@@ -15,7 +15,8 @@ module rs_reply_parser #(
   output reg                 south_in_credit,
   output reg                 drop_pulse,
   input  wire                array_busy,
-  input  wire [2:0]          north_room,
+  output wire                array_request,
+  input  wire [1:0]          north_room,
   input  wire [63:0]         tag_healthy,
   input  wire [255:0]        tag_generation,
   input  wire [2047:0]       tag_lines,
@@ -30,25 +31,23 @@ module rs_reply_parser #(
   input  wire [4*SLOTS-1:0]  slot_pattern,
   input  wire [40*SLOTS-1:0] slot_missing,
   input  wire [4*SLOTS-1:0]  slot_empty,
-  input  wire [4*SLOTS-1:0]  slot_complete,
   input  wire [8*SLOTS-1:0]  slot_targets,
   input  wire [2*SLOTS-1:0]  slot_north,
   input  wire [639:0]        pattern_coef,
-  output wire                reply_issue,
-  output wire [2:0]          reply_entry,
-  output wire [5:0]          reply_addr,
-  output wire                reply_first,
-  output reg  [7:0]          reply_coef0,
-  output reg  [7:0]          reply_coef1,
-  output wire                reply_step,
-  output wire                reply_pass_north,
-  output wire [1:0]          reply_north,
-  output wire [5:0]          issue_tag,
-  output wire [4:0]          issue_pass_line,
-  output wire [4:0]          issue_row0_line,
-  output wire [4:0]          issue_row1_line,
-  output wire [2:0]          issue_last,
-  output wire [1:0]          issue_need,
+  output wire                survivor_issue,
+  output wire [2:0]          survivor_entry,
+  output wire [5:0]          survivor_addr,
+  output wire                survivor_first,
+  output reg  [7:0]          survivor_coef0,
+  output reg  [7:0]          survivor_coef1,
+  output wire [1:0]          survivor_rows,
+  output wire [5:0]          survivor_tag,
+  output wire [4:0]          survivor_row0_line,
+  output wire [4:0]          survivor_row1_line,
+  output wire                pass_issue,
+  output wire [2:0]          pass_entry,
+  output wire [5:0]          pass_tag,
+  output wire [4:0]          pass_line,
   output wire                take_valid,
   output wire [5:0]          take_tag,
   output wire [31:0]         take_lines,
@@ -59,197 +58,200 @@ module rs_reply_parser #(
   output wire                word_complete
 );
 
-  // Header FIFO, mirroring the slices' south input buffers
-  reg  [2:0]   read_pointer;
+  integer i;
+
+  // Header fields of the buffer entries, mirroring the slices' south input
+  // buffers: valid kind, degraded, tag, slot, generation, fragment and beat
   reg  [2:0]   write_pointer;
-  reg  [3:0]   count;
+  reg  [2:0]   free_pointer;
+  reg  [3:0]   held;
   reg  [175:0] entries;
   wire [21:0]  in_fields;
-  wire [21:0]  next_fields;
-  wire [2:0]   next_pointer;
-  wire         pop;
-  wire         load_incoming;
-  wire         load_next;
-  integer      i;
+  wire         arrive;
+  wire         free_now;
+
+  // Take reply beats only while the link is up
+  // The spine leaves reset one edge before south_link_ready rises, and a beat
+  // in that cycle belongs to the reset.
+  assign arrive = south_in_valid & link_ready;
 
   assign in_fields = {south_in_header[63:62] == 2'd3, south_in_header[41], south_in_header[51:46], south_in_header[45:42], south_in_header[40:37], south_in_header[55:52], south_in_header[36:35]};
 
   always @(posedge clk) begin
-    if (south_in_valid) begin
+    if (arrive) begin
       entries[22*write_pointer +: 22] <= in_fields;
     end
   end
 
+  // Lane progress per entry
+  // A healthy reply is done with the array lane on arrival, and a degraded one
+  // once its step is issued or it is dropped. An entry is done with the pass
+  // lane once its pass beat is issued or not wanted. pass_wanted marks a data
+  // survivor whose step has been issued and whose pass beat has not.
+  reg  [2:0]  array_pointer;
+  reg  [7:0]  array_done;
+  reg  [7:0]  pass_done;
+  reg  [7:0]  pass_wanted;
+  reg  [47:0] pass_tags;
+  wire        array_advance;
+  wire        want_pass;
+  wire [5:0]  want_tag;
+  wire        stage_finish;
+  wire [2:0]  stage_finish_entry;
+  wire        skip_finish;
+  wire [2:0]  skip_finish_entry;
+
+  always @(posedge clk) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      if (arrive & (write_pointer == i[2:0])) begin
+        array_done[i] <= ~in_fields[20];
+        pass_done[i] <= 1'b0;
+      end else begin
+        if (array_advance & (array_pointer == i[2:0])) begin
+          array_done[i] <= 1'b1;
+        end
+        if ((stage_finish & (stage_finish_entry == i[2:0])) | (skip_finish & (skip_finish_entry == i[2:0]))) begin
+          pass_done[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      if (arrive & (write_pointer == i[2:0])) begin
+        pass_wanted[i] <= 1'b0;
+      end else if (want_pass & (array_pointer == i[2:0])) begin
+        pass_wanted[i] <= ~(cancel_valid & (cancel_tag == want_tag));
+        pass_tags[6*i +: 6] <= want_tag;
+      end else if (cancel_valid & (cancel_tag == pass_tags[6*i +: 6])) begin
+        pass_wanted[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Free entries in arrival order
+  // The oldest entry is freed in the cycle its last lane finishes it, so that
+  // its credit goes back without waiting for the flags.
+  wire array_free_ready;
+  wire pass_free_ready;
+
+  assign array_free_ready = array_done[free_pointer] | (array_advance & (array_pointer == free_pointer));
+  assign pass_free_ready = pass_done[free_pointer] | (stage_finish & (stage_finish_entry == free_pointer)) | (skip_finish & (skip_finish_entry == free_pointer));
+  assign free_now = (held != 4'd0) & array_free_ready & pass_free_ready;
+
   always @(posedge clk) begin
     if (reset) begin
-      read_pointer <= 3'd0;
       write_pointer <= 3'd0;
-      count <= 4'd0;
+      free_pointer <= 3'd0;
+      held <= 4'd0;
     end else begin
-      read_pointer <= read_pointer + {2'd0, pop};
-      write_pointer <= write_pointer + {2'd0, south_in_valid};
-      count <= count + {3'd0, south_in_valid} - {3'd0, pop};
+      write_pointer <= write_pointer + {2'd0, arrive};
+      free_pointer <= free_pointer + {2'd0, free_now};
+      held <= held + {3'd0, arrive} - {3'd0, free_now};
     end
   end
 
-  assign next_pointer = read_pointer + 3'd1;
-  assign next_fields = entries[22*next_pointer +: 22];
+  // Array lane head
+  // The head holds the oldest degraded reply that the array lane has not
+  // finished. Healthy replies need no step and are finished on arrival. A
+  // header arriving at an empty lane is captured raw from the pins and
+  // decoded in the next cycle, so no decode sits between the pins and a
+  // register.
+  reg         array_valid;
+  reg  [21:0] array_head;
+  reg  [7:0]  held_entries;
+  reg  [7:0]  array_waiting;
+  reg  [7:0]  waiting_by_age;
+  reg         waiting_found;
+  reg  [2:0]  waiting_age;
+  wire [2:0]  waiting_entry;
+  wire        array_stays;
+  wire        array_from_entries;
+  wire        array_from_pins;
 
-  // Head register, decoded ahead
-  // Both candidates are decoded before the select, so the late pop decision
-  // only drives a two-way select into the head register.
-  wire        in_kind_ok;
-  wire        in_degraded;
-  wire [5:0]  in_tag;
-  wire [3:0]  in_slot;
-  wire [SLOTS-1:0] in_slot_select;
-  wire [3:0]  in_generation;
-  wire [2:0]  in_fragment;
-  wire [9:0]  in_fragment_select;
-  wire        in_data;
-  wire [1:0]  in_beat;
-  wire [3:0]  in_beat_select;
-  wire [4*SLOTS-1:0] in_word_select;
-
-  wire        next_kind_ok;
-  wire        next_degraded;
-  wire [5:0]  next_tag;
-  wire [3:0]  next_slot;
-  wire [SLOTS-1:0] next_slot_select;
-  wire [3:0]  next_generation;
-  wire [2:0]  next_fragment;
-  wire [9:0]  next_fragment_select;
-  wire        next_data;
-  wire [1:0]  next_beat;
-  wire [3:0]  next_beat_select;
-  wire [4*SLOTS-1:0] next_word_select;
-
-  rs_reply_decode #(
-    .SLOTS (SLOTS)
-  ) u_in_decode (
-    .fields          (in_fields),
-    .kind_ok         (in_kind_ok),
-    .degraded        (in_degraded),
-    .tag             (in_tag),
-    .slot            (in_slot),
-    .slot_select     (in_slot_select),
-    .generation      (in_generation),
-    .data_fragment   (in_fragment),
-    .fragment_select (in_fragment_select),
-    .data            (in_data),
-    .beat            (in_beat),
-    .beat_select     (in_beat_select),
-    .word_select     (in_word_select)
-  );
-
-  rs_reply_decode #(
-    .SLOTS (SLOTS)
-  ) u_next_decode (
-    .fields          (next_fields),
-    .kind_ok         (next_kind_ok),
-    .degraded        (next_degraded),
-    .tag             (next_tag),
-    .slot            (next_slot),
-    .slot_select     (next_slot_select),
-    .generation      (next_generation),
-    .data_fragment   (next_fragment),
-    .fragment_select (next_fragment_select),
-    .data            (next_data),
-    .beat            (next_beat),
-    .beat_select     (next_beat_select),
-    .word_select     (next_word_select)
-  );
-
-  reg         head_valid;
-  reg         head_kind_ok;
-  reg         head_degraded;
-  reg  [5:0]  head_tag;
-  reg  [3:0]  head_slot;
-  reg  [SLOTS-1:0] head_slot_select;
-  reg  [3:0]  head_generation;
-  reg  [2:0]  head_fragment;
-  reg  [9:0]  head_fragment_select;
-  reg         head_data;
-  reg  [1:0]  head_beat;
-  reg  [3:0]  head_beat_select;
-  reg  [4*SLOTS-1:0] head_word_select;
-  reg  [9:0]  head_coef_select;
-  reg  [3:0]  head_pattern;
-  reg  [3:0]  in_pattern;
-  reg  [3:0]  next_pattern;
-
-  // Pattern of the reply's slot, for the coefficient select
-  // A slot that is allocated again meanwhile is not ready, so its replies
-  // are dropped and the coefficients do not matter.
+  // Find the oldest entry still waiting for the array, besides the head
   always @* begin
-    in_pattern = 4'd0;
-    next_pattern = 4'd0;
-    for (i = 0; i < SLOTS; i = i + 1) begin
-      in_pattern = in_pattern | (slot_pattern[4*i +: 4] & {4{in_slot_select[i]}});
-      next_pattern = next_pattern | (slot_pattern[4*i +: 4] & {4{next_slot_select[i]}});
+    for (i = 0; i < 8; i = i + 1) begin
+      held_entries[i] = ((i[2:0] - free_pointer) < held[2:0]) | held[3];
+      array_waiting[i] = held_entries[i] & ~array_done[i] & ~(array_valid & (array_pointer == i[2:0]));
+    end
+    for (i = 0; i < 8; i = i + 1) begin
+      waiting_by_age[i] = array_waiting[i[2:0] + free_pointer];
+    end
+    waiting_found = |waiting_by_age;
+    waiting_age = 3'd0;
+    for (i = 7; i >= 0; i = i - 1) begin
+      if (waiting_by_age[i]) begin
+        waiting_age = i[2:0];
+      end
     end
   end
 
-  assign load_incoming = (count == 4'd0) | ((count == 4'd1) & pop);
-  assign load_next = pop & ~load_incoming;
+  assign waiting_entry = free_pointer + waiting_age;
+  assign array_stays = array_valid & ~array_advance;
+  assign array_from_entries = ~array_stays & waiting_found;
+  assign array_from_pins = ~array_stays & ~waiting_found & arrive & in_fields[20];
 
   always @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
+      array_valid <= 1'b0;
     end else begin
-      head_valid <= (count > {3'd0, pop}) | south_in_valid;
+      array_valid <= array_stays | array_from_entries | array_from_pins;
     end
   end
 
   always @(posedge clk) begin
-    if (load_incoming) begin
-      head_kind_ok <= in_kind_ok;
-      head_degraded <= in_degraded;
-      head_tag <= in_tag;
-      head_slot <= in_slot;
-      head_slot_select <= in_slot_select;
-      head_generation <= in_generation;
-      head_fragment <= in_fragment;
-      head_fragment_select <= in_fragment_select;
-      head_data <= in_data;
-      head_beat <= in_beat;
-      head_beat_select <= in_beat_select;
-      head_word_select <= in_word_select;
-      head_coef_select <= in_fragment_select;
-      head_pattern <= in_pattern;
-    end else if (load_next) begin
-      head_kind_ok <= next_kind_ok;
-      head_degraded <= next_degraded;
-      head_tag <= next_tag;
-      head_slot <= next_slot;
-      head_slot_select <= next_slot_select;
-      head_generation <= next_generation;
-      head_fragment <= next_fragment;
-      head_fragment_select <= next_fragment_select;
-      head_data <= next_data;
-      head_beat <= next_beat;
-      head_beat_select <= next_beat_select;
-      head_word_select <= next_word_select;
-      head_coef_select <= next_fragment_select;
-      head_pattern <= next_pattern;
+    if (array_from_entries) begin
+      array_pointer <= waiting_entry;
+      array_head <= entries[22*waiting_entry +: 22];
+    end else if (array_from_pins) begin
+      array_pointer <= write_pointer;
+      array_head <= in_fields;
     end
   end
+
+  // Decode the array head
+  wire             head_kind_ok;
+  wire [3:0]       head_slot;
+  wire [SLOTS-1:0] head_slot_select;
+  wire [3:0]       head_generation;
+  wire [9:0]       head_fragment_select;
+  wire             head_data;
+  wire [1:0]       head_beat;
+  wire [4*SLOTS-1:0] head_word_select;
+
+  // verilator lint_off PINCONNECTEMPTY
+  rs_reply_decode #(
+    .SLOTS (SLOTS)
+  ) u_array_decode (
+    .fields          (array_head),
+    .kind_ok         (head_kind_ok),
+    .degraded        (),
+    .tag             (),
+    .slot            (head_slot),
+    .slot_select     (head_slot_select),
+    .generation      (head_generation),
+    .data_fragment   (),
+    .fragment_select (head_fragment_select),
+    .data            (head_data),
+    .beat            (head_beat),
+    .beat_select     (),
+    .word_select     (head_word_select)
+  );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Degraded look-up: slot, generation, pattern and arrival mask
-  wire [SLOTS-1:0] slot_select;
-  reg              slot_is_ready;
-  reg  [3:0]       slot_gen;
-  reg  [5:0]       slot_owner;
-  reg  [3:0]       slot_words;
-  reg  [9:0]       missing;
-  reg              first;
-  reg  [1:0]       north_rows;
-  reg  [7:0]       targets;
-  reg  [31:0]      fragment_coef;
-  integer          beat;
-  integer          pattern;
-
-  assign slot_select = head_slot_select;
+  reg        slot_is_ready;
+  reg  [3:0] slot_gen;
+  reg  [5:0] slot_owner;
+  reg  [3:0] slot_pattern_select;
+  reg  [9:0] missing;
+  reg        first;
+  reg  [1:0] north_rows;
+  reg  [7:0] targets;
+  integer    beat;
+  integer    pattern;
 
   always @* begin
     slot_is_ready = 1'b0;
@@ -257,16 +259,16 @@ module rs_reply_parser #(
     north_rows = 2'd0;
     targets = 8'd0;
     slot_owner = 6'd0;
-    slot_words = 4'd0;
+    slot_pattern_select = 4'd0;
     missing = 10'd0;
     first = 1'b0;
     for (i = 0; i < SLOTS; i = i + 1) begin
-      slot_is_ready = slot_is_ready | (slot_select[i] & slot_ready[i]);
-      slot_gen = slot_gen | (slot_generation[4*i +: 4] & {4{slot_select[i]}});
-      north_rows = north_rows | (slot_north[2*i +: 2] & {2{slot_select[i]}});
-      targets = targets | (slot_targets[8*i +: 8] & {8{slot_select[i]}});
-      slot_owner = slot_owner | (slot_tag[6*i +: 6] & {6{slot_select[i]}});
-      slot_words = slot_words | (slot_complete[4*i +: 4] & {4{slot_select[i]}});
+      slot_is_ready = slot_is_ready | (head_slot_select[i] & slot_ready[i]);
+      slot_gen = slot_gen | (slot_generation[4*i +: 4] & {4{head_slot_select[i]}});
+      north_rows = north_rows | (slot_north[2*i +: 2] & {2{head_slot_select[i]}});
+      targets = targets | (slot_targets[8*i +: 8] & {8{head_slot_select[i]}});
+      slot_owner = slot_owner | (slot_tag[6*i +: 6] & {6{head_slot_select[i]}});
+      slot_pattern_select = slot_pattern_select | (slot_pattern[4*i +: 4] & {4{head_slot_select[i]}});
       for (beat = 0; beat < 4; beat = beat + 1) begin
         missing = missing | (slot_missing[40*i+10*beat +: 10] & {10{head_word_select[4*i+beat]}});
         first = first | (slot_empty[4*i+beat] & head_word_select[4*i+beat]);
@@ -275,51 +277,150 @@ module rs_reply_parser #(
   end
 
   // Coefficients P(0, f) and P(1, f) of each pattern, then the slot's pattern
-  always @* begin
-    for (pattern = 0; pattern < 4; pattern = pattern + 1) begin
-      fragment_coef[8*pattern +: 8] = 8'd0;
-      for (i = 0; i < 10; i = i + 1) begin
-        fragment_coef[8*pattern +: 8] = fragment_coef[8*pattern +: 8] | (pattern_coef[((pattern*2)*10+i)*8 +: 8] & {8{head_coef_select[i]}});
-      end
-    end
-  end
-
+  // A slot that is allocated again meanwhile is not ready, so its replies
+  // are dropped and the coefficients do not matter.
+  reg [31:0] fragment_coef0;
   reg [31:0] fragment_coef1;
 
   always @* begin
     for (pattern = 0; pattern < 4; pattern = pattern + 1) begin
+      fragment_coef0[8*pattern +: 8] = 8'd0;
       fragment_coef1[8*pattern +: 8] = 8'd0;
       for (i = 0; i < 10; i = i + 1) begin
-        fragment_coef1[8*pattern +: 8] = fragment_coef1[8*pattern +: 8] | (pattern_coef[((pattern*2+1)*10+i)*8 +: 8] & {8{head_coef_select[i]}});
+        fragment_coef0[8*pattern +: 8] = fragment_coef0[8*pattern +: 8] | (pattern_coef[((pattern*2)*10+i)*8 +: 8] & {8{head_fragment_select[i]}});
+        fragment_coef1[8*pattern +: 8] = fragment_coef1[8*pattern +: 8] | (pattern_coef[((pattern*2+1)*10+i)*8 +: 8] & {8{head_fragment_select[i]}});
       end
     end
   end
 
   always @* begin
-    reply_coef0 = 8'd0;
-    reply_coef1 = 8'd0;
+    survivor_coef0 = 8'd0;
+    survivor_coef1 = 8'd0;
     for (pattern = 0; pattern < 4; pattern = pattern + 1) begin
-      reply_coef0 = reply_coef0 | (fragment_coef[8*pattern +: 8] & {8{head_pattern[pattern]}});
-      reply_coef1 = reply_coef1 | (fragment_coef1[8*pattern +: 8] & {8{head_pattern[pattern]}});
+      survivor_coef0 = survivor_coef0 | (fragment_coef0[8*pattern +: 8] & {8{slot_pattern_select[pattern]}});
+      survivor_coef1 = survivor_coef1 | (fragment_coef1[8*pattern +: 8] & {8{slot_pattern_select[pattern]}});
     end
   end
 
+  // Issue or drop the array head
+  // Room is asked for both rows of the pattern even when the word is not yet
+  // complete, so that the late completion test does not reach the issue.
   wire       degraded_ok;
   wire       word_done;
-  wire [1:0] degraded_rows;
-  wire       slot_last;
+  wire       degraded_issue;
+  wire       degraded_drop;
+  wire       rows_load;
+  reg        room;
 
   assign degraded_ok = head_kind_ok & slot_is_ready & (slot_gen == head_generation) & (|(missing & head_fragment_select));
   assign word_done = (missing & ~head_fragment_select) == 10'd0;
-  assign degraded_rows = word_done ? north_rows : 2'd0;
-  assign slot_last = word_done & ((slot_words | head_beat_select) == 4'hF);
+
+  always @* begin
+    case (north_rows)
+      2'b00: room = 1'b1;
+      2'b11: room = north_room[1];
+      default: room = north_room[0];
+    endcase
+  end
+
+  assign degraded_issue = array_valid & degraded_ok & room & ~array_busy;
+  assign degraded_drop = array_valid & ~degraded_ok;
+  assign array_advance = degraded_issue | degraded_drop;
+
+  assign survivor_rows = degraded_issue & word_done ? north_rows : 2'd0;
+  assign rows_load = |survivor_rows;
+
+  assign survivor_issue = degraded_issue;
+  assign survivor_entry = array_pointer;
+  assign survivor_addr = {head_slot, head_beat};
+  assign survivor_first = first;
+  assign survivor_tag = slot_owner;
+  assign survivor_row0_line = {targets[2:0], head_beat};
+  assign survivor_row1_line = {targets[6:4], head_beat};
+
+  // Ask the write sequencer for an array cycle
+  // A survivor that is the oldest entry and waits for the array stops every
+  // reply behind it once the buffer is full. The request is taken from
+  // registers alone, so it stays off the look-up, and is not made while the
+  // north queue lacks room for two rows, so that a stalled north port does
+  // not cost write cycles.
+  assign array_request = array_valid & array_busy & north_room[1] & (held == 4'd8) & (array_pointer == free_pointer);
+
+  // A data survivor goes north on the pass lane once its step is issued
+  assign want_pass = degraded_issue & head_data;
+  assign want_tag = slot_owner;
+
+  // Arrival mask update
+  assign word_valid = degraded_issue;
+  assign word_slot = head_slot;
+  assign word_beat = head_beat;
+  assign word_fragment = head_fragment_select;
+  assign word_complete = word_done;
+
+  // Pass lane head
+  // The head holds the oldest entry that the pass lane has not finished. A
+  // healthy reply is checked here against its tag and moved to the stage. A
+  // degraded reply waits until the array lane has finished it, and then moves
+  // to the stage if its pass beat is wanted or is skipped.
+  reg  [2:0]  pass_pointer;
+  reg  [3:0]  pass_count;
+  reg         pass_valid;
+  // The slot field is not needed on the pass lane
+  // verilator lint_off UNUSEDSIGNAL
+  reg  [21:0] pass_head;
+  // verilator lint_on UNUSEDSIGNAL
+  wire        pass_advance;
+  wire        pass_from_pins;
+  wire        pass_from_entries;
+  wire [2:0]  pass_next_pointer;
+
+  assign pass_next_pointer = pass_pointer + 3'd1;
+  assign pass_from_pins = (pass_count == 4'd0) | ((pass_count == 4'd1) & pass_advance);
+  assign pass_from_entries = pass_advance & ~pass_from_pins;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pass_pointer <= 3'd0;
+      pass_count <= 4'd0;
+      pass_valid <= 1'b0;
+    end else begin
+      pass_pointer <= pass_pointer + {2'd0, pass_advance};
+      pass_count <= pass_count + {3'd0, arrive} - {3'd0, pass_advance};
+      pass_valid <= (pass_count > {3'd0, pass_advance}) | arrive;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pass_from_pins) begin
+      pass_head <= in_fields;
+    end else if (pass_from_entries) begin
+      pass_head <= entries[22*pass_next_pointer +: 22];
+    end
+  end
+
+  wire        pass_kind_ok;
+  wire        pass_degraded;
+  wire [5:0]  pass_head_tag;
+  wire [3:0]  pass_generation;
+  wire [2:0]  pass_fragment;
+  wire        pass_data;
+  wire [1:0]  pass_beat;
+  wire [4:0]  pass_head_line;
+
+  assign pass_kind_ok = pass_head[21];
+  assign pass_degraded = pass_head[20];
+  assign pass_head_tag = pass_head[19:14];
+  assign pass_generation = pass_head[9:6];
+  assign pass_fragment = pass_head[4:2];
+  assign pass_data = ~pass_head[5];
+  assign pass_beat = pass_head[1:0];
+  assign pass_head_line = {pass_fragment, pass_beat};
 
   // Healthy look-up: tag state, generation and lines already taken
-  // A healthy beat is checked at the head and issued from a stage register in
-  // the next cycle, so that the look-up of the 2048 line bits stays off the
-  // step command wires. Healthy reads have no latency limit. The scoreboard
-  // borrows the line look-up for a new query on a tag being read, and the
-  // head waits for that cycle.
+  // A healthy beat is checked at the head and issued from the stage in the
+  // next cycle, so that the look-up of the 2048 line bits stays off the step
+  // command wires. The scoreboard borrows the line look-up for a new query
+  // on a tag being read, and the head waits for that cycle.
   wire [63:0] head_tag_select;
   wire [63:0] row_tag_select;
   reg  [31:0] head_line_select;
@@ -327,9 +428,9 @@ module rs_reply_parser #(
 
   reg         stage_valid;
   reg         stage_ok;
+  reg         stage_counted;
   reg  [5:0]  stage_tag;
   reg  [4:0]  stage_line;
-  reg         stage_last;
   reg  [2:0]  stage_entry;
   wire        stage_issue;
   wire        stage_drop;
@@ -337,20 +438,20 @@ module rs_reply_parser #(
 
   rs_one_hot u_tag_decode (
     .enable (1'b1),
-    .index  (head_tag),
+    .index  (pass_head_tag),
     .select (head_tag_select)
   );
 
   rs_one_hot u_row_decode (
     .enable (1'b1),
-    .index  (share_request ? share_tag : head_tag),
+    .index  (share_request ? share_tag : pass_head_tag),
     .select (row_tag_select)
   );
 
   always @* begin
     for (i = 0; i < 32; i = i + 1) begin
-      head_line_select[i] = head_data & ({head_fragment, head_beat} == i[4:0]);
-      stage_line_select[i] = stage_valid & stage_ok & (stage_tag == head_tag) & (stage_line == i[4:0]);
+      head_line_select[i] = pass_data & (pass_head_line == i[4:0]);
+      stage_line_select[i] = stage_valid & stage_ok & (stage_tag == pass_head_tag) & (stage_line == i[4:0]);
     end
   end
 
@@ -371,25 +472,49 @@ module rs_reply_parser #(
 
   wire [31:0] healthy_taken;
   wire        healthy_ok;
-  wire        healthy_last;
 
   assign shared_lines = tag_taken;
   assign healthy_taken = tag_taken | stage_line_select;
-  assign healthy_ok = head_kind_ok & tag_is_read & (tag_gen == head_generation) & head_data & ~(|(healthy_taken & head_line_select)) & ~(cancel_valid & (cancel_tag == head_tag));
-  assign healthy_last = (healthy_taken | head_line_select) == 32'hFFFF_FFFF;
+  assign healthy_ok = pass_kind_ok & tag_is_read & (tag_gen == pass_generation) & pass_data & ~(|(healthy_taken & head_line_select)) & ~(cancel_valid & (cancel_tag == pass_head_tag));
 
-  // Stage for healthy beats
-  wire healthy_move;
+  // Degraded reply at the pass head
+  wire        pass_ready;
+  wire        pass_wanted_head;
+  wire [5:0]  pass_wanted_tag;
+  wire        healthy_move;
+  wire        survivor_move;
+  wire        survivor_skip;
 
-  assign stage_issue = stage_valid & stage_ok & ~array_busy & north_room[0];
-  assign stage_drop = stage_valid & ~stage_ok;
+  // Take the array lane's decision in its own cycle when both heads hold the
+  // same entry, so that a parity survivor is freed with its step and a data
+  // survivor's pass beat follows its step by one cycle.
+  wire same_entry;
+  wire same_want;
+
+  assign same_entry = array_advance & (array_pointer == pass_pointer);
+  assign same_want = want_pass & (array_pointer == pass_pointer) & ~(cancel_valid & (cancel_tag == want_tag));
+  assign pass_ready = array_done[pass_pointer] | same_entry;
+  assign pass_wanted_head = pass_wanted[pass_pointer] | same_want;
+  assign pass_wanted_tag = same_entry ? want_tag : pass_tags[6*pass_pointer +: 6];
+
+  assign healthy_move = pass_valid & ~pass_degraded & stage_free & ~share_request;
+  assign survivor_move = pass_valid & pass_degraded & pass_ready & pass_wanted_head & stage_free;
+  assign survivor_skip = pass_valid & pass_degraded & pass_ready & ~pass_wanted_head;
+  assign pass_advance = healthy_move | survivor_move | survivor_skip;
+
+  // Pass stage
+  // No pass beat is issued in a cycle whose step loads rows, so that the
+  // rows enter the north queue ahead of every pass beat issued after them.
+  // A stage drop waits one cycle when the array lane drops in the same cycle,
+  // so that the dropped-beat pulse counts one beat a cycle.
+  assign stage_issue = stage_valid & stage_ok & north_room[0] & ~rows_load;
+  assign stage_drop = stage_valid & ~stage_ok & ~(stage_counted & degraded_drop);
   assign stage_free = ~stage_valid | stage_issue | stage_drop;
-  assign healthy_move = head_valid & ~head_degraded & stage_free & ~share_request;
 
   always @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
-    end else if (healthy_move) begin
+    end else if (healthy_move | survivor_move) begin
       stage_valid <= 1'b1;
     end else if (stage_issue | stage_drop) begin
       stage_valid <= 1'b0;
@@ -399,93 +524,52 @@ module rs_reply_parser #(
   always @(posedge clk) begin
     if (healthy_move) begin
       stage_ok <= healthy_ok;
-      stage_tag <= head_tag;
-      stage_line <= {head_fragment, head_beat};
-      stage_last <= healthy_last;
-      stage_entry <= read_pointer;
+      stage_counted <= 1'b1;
+      stage_tag <= pass_head_tag;
+      stage_line <= pass_head_line;
+      stage_entry <= pass_pointer;
+    end else if (survivor_move) begin
+      stage_ok <= ~(cancel_valid & (cancel_tag == pass_wanted_tag));
+      stage_counted <= 1'b0;
+      stage_tag <= pass_wanted_tag;
+      stage_line <= pass_head_line;
+      stage_entry <= pass_pointer;
     end else if (cancel_valid & (cancel_tag == stage_tag) & ~stage_issue) begin
       stage_ok <= 1'b0;
     end
   end
 
-  // Issue or drop a degraded head
-  // A healthy beat in the stage is older and leaves first, because buffer
-  // entries must be freed in the order the slices fill them. Room is asked for
-  // both rows of the pattern even when the word is not yet complete, so that
-  // the late completion test does not reach the issue.
-  wire       degraded_issue;
-  wire       degraded_drop;
-  wire       stage_waits;
-  reg        room;
+  assign stage_finish = stage_issue | stage_drop;
+  assign stage_finish_entry = stage_entry;
+  assign skip_finish = survivor_skip;
+  assign skip_finish_entry = pass_pointer;
 
-  always @* begin
-    case ({head_data, north_rows})
-      3'b000: room = 1'b1;
-      3'b001, 3'b010, 3'b100: room = north_room[0];
-      3'b011, 3'b101, 3'b110: room = north_room[1];
-      default: room = north_room[2];
-    endcase
-  end
-
-  assign stage_waits = stage_valid & ~stage_issue & ~stage_drop;
-  assign degraded_issue = head_valid & head_degraded & degraded_ok & room & ~array_busy & ~stage_issue & ~stage_waits;
-  assign degraded_drop = head_valid & head_degraded & ~degraded_ok & ~stage_drop & ~stage_waits;
-  assign pop = degraded_issue | degraded_drop | healthy_move;
-
-  // Step fields
-  wire [1:0] rows;
-
-  assign rows = stage_issue ? 2'd0 : degraded_rows;
-  assign reply_issue = stage_issue | degraded_issue;
-  assign reply_entry = stage_issue ? stage_entry : read_pointer;
-  assign reply_addr = {head_slot, head_beat};
-  assign reply_first = first;
-  assign reply_step = ~stage_issue;
-  assign reply_pass_north = stage_issue | head_data;
-  assign reply_north = rows;
-
-  // North queue entries of the step
-  // The tag's last entry is the last one that the finishing step loads: row 1,
-  // row 0 or the pass beat, in that order of preference.
-  wire pass;
-  wire finishing;
-
-  assign pass = reply_pass_north;
-  assign finishing = stage_issue ? stage_last : slot_last;
-  assign issue_tag = stage_issue ? stage_tag : slot_owner;
-  assign issue_pass_line = stage_issue ? stage_line : {head_fragment, head_beat};
-  assign issue_row0_line = {targets[2:0], head_beat};
-  assign issue_row1_line = {targets[6:4], head_beat};
-  assign issue_last = {finishing & rows[1], finishing & rows[0] & ~rows[1], finishing & pass & ~(|rows)};
-  assign issue_need = {1'b0, pass} + {1'b0, rows[0]} + {1'b0, rows[1]};
+  assign pass_issue = stage_issue;
+  assign pass_entry = stage_entry;
+  assign pass_tag = stage_tag;
+  assign pass_line = stage_line;
 
   // Lines taken for the tag
-  reg [31:0] lines_set;
+  // Rows and a pass beat are never issued in the same cycle.
+  reg [31:0] row_lines;
+  reg [31:0] stage_lines;
 
   always @* begin
     for (i = 0; i < 32; i = i + 1) begin
-      lines_set[i] = (pass & (issue_pass_line == i[4:0])) | (rows[0] & (issue_row0_line == i[4:0])) | (rows[1] & (issue_row1_line == i[4:0]));
+      row_lines[i] = (survivor_rows[0] & (survivor_row0_line == i[4:0])) | (survivor_rows[1] & (survivor_row1_line == i[4:0]));
+      stage_lines[i] = stage_line == i[4:0];
     end
   end
 
-  assign take_valid = reply_issue;
-  assign take_tag = issue_tag;
-  assign take_lines = lines_set;
+  assign take_valid = rows_load | stage_issue;
+  assign take_tag = rows_load ? slot_owner : stage_tag;
+  assign take_lines = rows_load ? row_lines : stage_lines;
 
-  // Arrival mask update
-  assign word_valid = degraded_issue;
-  assign word_slot = head_slot;
-  assign word_beat = head_beat;
-  assign word_fragment = head_fragment_select;
-  assign word_complete = word_done;
-
-  // Credits for the transport, returned once the beat has been read or dropped
+  // Credits for the transport, returned as entries are freed
   reg  [3:0] owed;
   wire       grant;
-  wire [1:0] returned;
 
-  assign grant = (owed != 4'd0) & link_ready & peer_ready;
-  assign returned = {1'b0, stage_issue | stage_drop} + {1'b0, degraded_issue | degraded_drop};
+  assign grant = ((owed != 4'd0) | free_now) & link_ready & peer_ready;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -493,9 +577,9 @@ module rs_reply_parser #(
       south_in_credit <= 1'b0;
       drop_pulse <= 1'b0;
     end else begin
-      owed <= owed - {3'd0, grant} + {2'd0, returned};
+      owed <= owed - {3'd0, grant} + {3'd0, free_now};
       south_in_credit <= grant;
-      drop_pulse <= stage_drop | degraded_drop;
+      drop_pulse <= degraded_drop | (stage_drop & stage_counted);
     end
   end
 

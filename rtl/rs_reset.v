@@ -6,7 +6,7 @@ module rs_reset (
   input  wire ring_clk,
   input  wire ring_rst_n,
   output reg  core_reset,
-  output reg  slice_reset,
+  output wire core_hold,
   output wire ring_reset,
   output wire ring_reset_core
 );
@@ -25,8 +25,11 @@ module rs_reset (
 
   always @(posedge clk) begin
     core_reset <= ~core_released;
-    slice_reset <= core_reset;
   end
+
+  // Hold the spine and the slices from the first edge after rst_n falls,
+  // because core_reset reaches them only one and two edges later
+  assign core_hold = ~core_released;
 
   // Ring domain
   // The ring reset is taken straight from the synchronizer, without a

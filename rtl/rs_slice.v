@@ -29,6 +29,7 @@ module rs_slice (
   input  wire [1:0]   cmd_north,
   input  wire         cmd_south,
   input  wire         cmd_pass_north,
+  input  wire [2:0]   cmd_pass_entry,
   input  wire         cmd_pass_south
 );
 
@@ -36,6 +37,7 @@ module rs_slice (
   wire [255:0] write_input_data;
   wire [255:0] write_stage_data;
   wire [255:0] buffer_data;
+  wire [255:0] pass_data;
 
   reg          command_step;
   reg          command_source;
@@ -47,6 +49,7 @@ module rs_slice (
   reg  [1:0]   command_north;
   reg          command_south;
   reg          command_pass_north;
+  reg  [2:0]   command_pass_entry;
   reg          command_pass_south;
 
   wire [255:0] source_beat;
@@ -106,7 +109,10 @@ module rs_slice (
     .write_data  (south_in_data),
     .read_enable (command_source),
     .read_entry  (command_entry),
-    .read_data   (buffer_data)
+    .read_data   (buffer_data),
+    .pass_enable (command_pass_north),
+    .pass_entry  (command_pass_entry),
+    .pass_data   (pass_data)
   );
 
   // Load the command register
@@ -117,6 +123,7 @@ module rs_slice (
     command_first <= cmd_first;
     command_coefficient0 <= cmd_coef0;
     command_coefficient1 <= cmd_coef1;
+    command_pass_entry <= cmd_pass_entry;
   end
 
   always @(posedge clk) begin
@@ -198,7 +205,7 @@ module rs_slice (
     .row_valid   (writeback_north),
     .row_data    (result),
     .pass_valid  (command_pass_north),
-    .pass_data   (source_beat),
+    .pass_data   (pass_data),
     .head        (north_rd_data)
   );
 

@@ -43,7 +43,6 @@ module rs_slot_table #(
   output wire [2*SLOTS-1:0]  north,
   output wire [40*SLOTS-1:0] missing,
   output wire [4*SLOTS-1:0]  empty,
-  output wire [4*SLOTS-1:0]  complete,
   output wire [4:0]        in_use
 );
 
@@ -202,7 +201,6 @@ module rs_slot_table #(
       assign pattern[4*slot +: 4] = 4'd1 << slot_pattern;
       assign missing[40*slot +: 40] = waiting;
       assign empty[4*slot +: 4] = untouched;
-      assign complete[4*slot +: 4] = words;
       assign uses[5*slot +: 5] = entry_held ? entry_select : 5'd0;
     end
   endgenerate

@@ -8,12 +8,16 @@ module rs_south_buffer (
   input  wire [255:0] write_data,
   input  wire         read_enable,
   input  wire [2:0]   read_entry,
-  output wire [255:0] read_data
+  output wire [255:0] read_data,
+  input  wire         pass_enable,
+  input  wire [2:0]   pass_entry,
+  output wire [255:0] pass_data
 );
 
   reg  [2:0]    write_pointer;
   wire          write_accept;
   wire [2047:0] selected;
+  wire [2047:0] pass_selected;
 
   // Advance the write pointer on every accepted beat
   assign write_accept = write_valid & ~reset;
@@ -34,10 +38,12 @@ module rs_south_buffer (
 
       wire         write_hit;
       wire         read_hit;
+      wire         pass_hit;
       wire [255:0] stored;
 
       assign write_hit = write_accept & (write_pointer == ENTRY);
       assign read_hit = read_enable & (read_entry == ENTRY);
+      assign pass_hit = pass_enable & (pass_entry == ENTRY);
 
       rs_gated_register #(
         .WIDTH (256)
@@ -50,11 +56,15 @@ module rs_south_buffer (
       );
 
       assign selected[256*i +: 256] = stored & {256{read_hit}};
+      assign pass_selected[256*i +: 256] = stored & {256{pass_hit}};
     end
   endgenerate
 
-  // Merge the selected entry
+  // Merge the selected entries, one for the array and one for the pass beat
   assign read_data = selected[255:0] | selected[511:256] | selected[767:512] | selected[1023:768]
                    | selected[1279:1024] | selected[1535:1280] | selected[1791:1536] | selected[2047:1792];
+
+  assign pass_data = pass_selected[255:0] | pass_selected[511:256] | pass_selected[767:512] | pass_selected[1023:768]
+                   | pass_selected[1279:1024] | pass_selected[1535:1280] | pass_selected[1791:1536] | pass_selected[2047:1792];
 
 endmodule

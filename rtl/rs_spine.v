@@ -56,6 +56,7 @@ module rs_spine #(
   output wire [1:0]   cmd_north,
   output wire         cmd_south,
   output wire         cmd_pass_north,
+  output wire [2:0]   cmd_pass_entry,
   output wire         cmd_pass_south
 );
 
@@ -70,10 +71,13 @@ module rs_spine #(
 
   // Resets
   wire core_reset;
+  wire core_hold;
   wire ring_reset;
   wire ring_reset_core;
   reg  reset_delay;
-  reg  reset;
+  reg  reset_register;
+  reg  slice_reset_register;
+  wire reset;
 
   rs_reset u_reset (
     .clk             (clk),
@@ -81,18 +85,58 @@ module rs_spine #(
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .core_reset      (core_reset),
-    .slice_reset     (slice_reset),
+    .core_hold       (core_hold),
     .ring_reset      (ring_reset),
     .ring_reset_core (ring_reset_core)
   );
 
   // Distribute the core reset through two registers
-  // The reset asserts one edge after core_reset and is released two edges
-  // after it, so the spine leaves reset on the sixth edge after rst_n rises.
+  // The reset is released two edges after core_reset, so the spine leaves
+  // reset on the sixth edge after rst_n rises. The synchronizer output is
+  // ORed in so that every register, the port registers included, is cleared
+  // at the first edge after rst_n falls.
   always @(posedge clk) begin
     reset_delay <= core_reset;
-    reset <= core_reset | reset_delay;
+    reset_register <= core_reset | reset_delay;
   end
+
+  assign reset = reset_register | core_hold;
+
+  // Release the slices one edge after the spine
+  // A reply beat on the pins at the sixth edge is still in reset for the
+  // spine, which qualifies it with south_link_ready, so the slices must not
+  // write it into their buffers either.
+  always @(posedge clk) begin
+    slice_reset_register <= reset;
+  end
+
+  assign slice_reset = slice_reset_register | core_hold;
+
+  // Port valids and readies
+  // Each is cleared as soon as rst_n falls, through the synchronizer's
+  // asynchronous clear, because the port registers themselves are reset only
+  // at the next edge.
+  wire north_cmd_ready_register;
+  wire north_wr_ready_register;
+  wire north_rd_valid_register;
+  wire north_query_ready_register;
+  wire north_grant_valid_register;
+  wire north_done_valid_register;
+  wire south_out_valid_register;
+  wire south_out_header_valid_register;
+  wire south_in_credit_register;
+  wire south_link_ready_register;
+
+  assign north_cmd_ready = north_cmd_ready_register & ~core_hold;
+  assign north_wr_ready = north_wr_ready_register & ~core_hold;
+  assign north_rd_valid = north_rd_valid_register & ~core_hold;
+  assign north_query_ready = north_query_ready_register & ~core_hold;
+  assign north_grant_valid = north_grant_valid_register & ~core_hold;
+  assign north_done_valid = north_done_valid_register & ~core_hold;
+  assign south_out_valid = south_out_valid_register & ~core_hold;
+  assign south_out_header_valid = south_out_header_valid_register & ~core_hold;
+  assign south_in_credit = south_in_credit_register & ~core_hold;
+  assign south_link_ready = south_link_ready_register & ~core_hold;
 
   // Register ring
   wire        ring_req;
@@ -110,12 +154,17 @@ module rs_spine #(
   wire [1:0]  acc_status;
   wire [15:0] acc_rdata;
 
+  // Clear the ring output as soon as ring_rst_n falls, as on the core ports
+  wire ring_out_valid_register;
+
+  assign ring_out_valid = ring_out_valid_register & ~ring_reset;
+
   rs_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_out_valid_register),
     .ring_out_data  (ring_out_data),
     .req            (ring_req),
     .req_write      (ring_req_write),
@@ -215,7 +264,6 @@ module rs_spine #(
   wire [3:0]         slot_next_generation;
   wire [40*SLOTS-1:0] slot_missing;
   wire [4*SLOTS-1:0] slot_empty;
-  wire [4*SLOTS-1:0] slot_complete;
 
   wire        accept_valid;
   wire [1:0]  accept_kind;
@@ -237,10 +285,12 @@ module rs_spine #(
   wire [1:0]  order_room;
   wire        pending_read_valid;
   wire [5:0]  pending_read_tag;
+  wire        command_taken;
+  wire        array_request;
   wire        map_ready;
   wire        map_spare;
 
-  wire [2:0]  north_room;
+  wire [1:0]  north_room;
   wire [3:0]  north_occupancy;
   wire        north_pop;
   wire        read_done_valid;
@@ -252,21 +302,20 @@ module rs_spine #(
   wire [5:0]  share_tag;
   wire [31:0] shared_lines;
 
-  wire        reply_issue;
-  wire [2:0]  reply_entry;
-  wire [5:0]  reply_addr;
-  wire        reply_first;
-  wire [7:0]  reply_coef0;
-  wire [7:0]  reply_coef1;
-  wire        reply_step;
-  wire        reply_pass_north;
-  wire [1:0]  reply_north;
-  wire [5:0]  issue_tag;
-  wire [4:0]  issue_pass_line;
-  wire [4:0]  issue_row0_line;
-  wire [4:0]  issue_row1_line;
-  wire [2:0]  issue_last;
-  wire [1:0]  issue_need;
+  wire        survivor_issue;
+  wire [2:0]  survivor_entry;
+  wire [5:0]  survivor_addr;
+  wire        survivor_first;
+  wire [7:0]  survivor_coef0;
+  wire [7:0]  survivor_coef1;
+  wire [1:0]  survivor_rows;
+  wire [5:0]  survivor_tag;
+  wire [4:0]  survivor_row0_line;
+  wire [4:0]  survivor_row1_line;
+  wire        pass_issue;
+  wire [2:0]  pass_entry;
+  wire [5:0]  pass_tag;
+  wire [4:0]  pass_line;
   wire        take_valid;
   wire [5:0]  take_tag;
   wire [31:0] take_lines;
@@ -314,7 +363,8 @@ module rs_spine #(
     .reset             (reset),
     .north_cmd_valid   (north_cmd_valid),
     .north_cmd_data    (north_cmd_data),
-    .north_cmd_ready   (north_cmd_ready),
+    .north_cmd_ready   (north_cmd_ready_register),
+    .command_taken     (command_taken),
     .tag_active        (tag_active),
     .tag_reading       (tag_reading),
     .tag_generation    (tag_generation),
@@ -384,6 +434,7 @@ module rs_spine #(
     .reset         (reset),
     .test_mode     (test_mode),
     .node_map      (node_map),
+    .command_taken (command_taken),
     .map_ready     (map_ready),
     .map_spare     (map_spare),
     .write_valid   (accept_valid),
@@ -443,7 +494,6 @@ module rs_spine #(
     .north             (slot_north),
     .missing           (slot_missing),
     .empty             (slot_empty),
-    .complete          (slot_complete),
     .in_use            (in_use)
   );
 
@@ -494,11 +544,12 @@ module rs_spine #(
     .reset             (reset),
     .south_in_valid    (south_in_valid),
     .south_in_header   (south_in_header),
-    .link_ready        (south_link_ready),
+    .link_ready        (south_link_ready_register),
     .peer_ready        (south_peer_ready),
-    .south_in_credit   (south_in_credit),
+    .south_in_credit   (south_in_credit_register),
     .drop_pulse        (drop_pulse),
     .array_busy        (step_valid),
+    .array_request     (array_request),
     .north_room        (north_room),
     .tag_healthy       (tag_healthy),
     .tag_generation    (tag_generation),
@@ -514,25 +565,23 @@ module rs_spine #(
     .slot_pattern      (slot_pattern),
     .slot_missing      (slot_missing),
     .slot_empty        (slot_empty),
-    .slot_complete     (slot_complete),
     .slot_targets      (slot_targets),
     .slot_north        (slot_north),
     .pattern_coef      (coef[799:160]),
-    .reply_issue       (reply_issue),
-    .reply_entry       (reply_entry),
-    .reply_addr        (reply_addr),
-    .reply_first       (reply_first),
-    .reply_coef0       (reply_coef0),
-    .reply_coef1       (reply_coef1),
-    .reply_step        (reply_step),
-    .reply_pass_north  (reply_pass_north),
-    .reply_north       (reply_north),
-    .issue_tag         (issue_tag),
-    .issue_pass_line   (issue_pass_line),
-    .issue_row0_line   (issue_row0_line),
-    .issue_row1_line   (issue_row1_line),
-    .issue_last        (issue_last),
-    .issue_need        (issue_need),
+    .survivor_issue    (survivor_issue),
+    .survivor_entry    (survivor_entry),
+    .survivor_addr     (survivor_addr),
+    .survivor_first    (survivor_first),
+    .survivor_coef0    (survivor_coef0),
+    .survivor_coef1    (survivor_coef1),
+    .survivor_rows     (survivor_rows),
+    .survivor_tag      (survivor_tag),
+    .survivor_row0_line (survivor_row0_line),
+    .survivor_row1_line (survivor_row1_line),
+    .pass_issue        (pass_issue),
+    .pass_entry        (pass_entry),
+    .pass_tag          (pass_tag),
+    .pass_line         (pass_line),
     .take_valid        (take_valid),
     .take_tag          (take_tag),
     .take_lines        (take_lines),
@@ -547,17 +596,16 @@ module rs_spine #(
   rs_north_tracker u_north_tracker (
     .clk             (clk),
     .reset           (reset),
-    .issue_valid     (reply_issue),
-    .issue_pass      (reply_pass_north),
-    .issue_rows      (reply_north),
-    .issue_tag       (issue_tag),
-    .issue_pass_line (issue_pass_line),
-    .issue_row0_line (issue_row0_line),
-    .issue_row1_line (issue_row1_line),
-    .issue_last      (issue_last),
-    .issue_need      (issue_need),
+    .rows_valid      (survivor_rows),
+    .rows_tag        (survivor_tag),
+    .row0_line       (survivor_row0_line),
+    .row1_line       (survivor_row1_line),
+    .pass_valid      (pass_issue),
+    .pass_tag        (pass_tag),
+    .pass_line       (pass_line),
+    .tag_lines       (tag_lines),
     .north_rd_ready  (north_rd_ready),
-    .north_rd_valid  (north_rd_valid),
+    .north_rd_valid  (north_rd_valid_register),
     .north_rd_tag    (north_rd_tag),
     .north_rd_line   (north_rd_line),
     .north_room      (north_room),
@@ -577,10 +625,10 @@ module rs_spine #(
     .clk               (clk),
     .reset             (reset),
     .north_query_valid (north_query_valid),
-    .north_query_ready (north_query_ready),
+    .north_query_ready (north_query_ready_register),
     .north_query_tag   (north_query_tag),
     .north_query_line  (north_query_line),
-    .north_grant_valid (north_grant_valid),
+    .north_grant_valid (north_grant_valid_register),
     .north_grant_tag   (north_grant_tag),
     .north_grant_line  (north_grant_line),
     .tag_reading       (tag_reading),
@@ -612,7 +660,7 @@ module rs_spine #(
     .read_done_tag     (read_done_tag),
     .cancel_done_valid (cancel_done_valid),
     .cancel_done_tag   (cancel_done_tag),
-    .north_done_valid  (north_done_valid),
+    .north_done_valid  (north_done_valid_register),
     .north_done_tag    (north_done_tag),
     .north_done_status (north_done_status),
     .pending           (done_pending)
@@ -632,9 +680,10 @@ module rs_spine #(
     .encode_valid        (entry_valid[0]),
     .encode_coef         (coef[159:0]),
     .north_wr_valid      (north_wr_valid),
-    .north_wr_ready      (north_wr_ready),
+    .array_request       (array_request),
+    .north_wr_ready      (north_wr_ready_register),
     .south_out_credit    (south_out_credit),
-    .south_link_ready    (south_link_ready),
+    .south_link_ready    (south_link_ready_register),
     .store_request       (write_store_request),
     .store_tag           (write_store_tag),
     .store_page          (store_page),
@@ -667,10 +716,10 @@ module rs_spine #(
     .request_alone_want     (request_alone_want),
     .request_alone_grant    (request_alone_grant),
     .emit                   (emit),
-    .south_out_valid        (south_out_valid),
+    .south_out_valid        (south_out_valid_register),
     .south_out_frag         (south_out_frag),
     .south_out_beat         (south_out_beat),
-    .south_out_header_valid (south_out_header_valid),
+    .south_out_header_valid (south_out_header_valid_register),
     .south_out_header       (south_out_header),
     .write_done_valid       (write_done_valid),
     .write_done_tag         (write_done_tag),
@@ -684,15 +733,15 @@ module rs_spine #(
     .write_slot       (step_slot),
     .write_coef0      (step_coef0),
     .write_coef1      (step_coef1),
-    .reply_issue      (reply_issue),
-    .reply_entry      (reply_entry),
-    .reply_addr       (reply_addr),
-    .reply_first      (reply_first),
-    .reply_coef0      (reply_coef0),
-    .reply_coef1      (reply_coef1),
-    .reply_step       (reply_step),
-    .reply_pass_north (reply_pass_north),
-    .reply_north      (reply_north),
+    .survivor_issue   (survivor_issue),
+    .survivor_entry   (survivor_entry),
+    .survivor_addr    (survivor_addr),
+    .survivor_first   (survivor_first),
+    .survivor_coef0   (survivor_coef0),
+    .survivor_coef1   (survivor_coef1),
+    .survivor_rows    (survivor_rows),
+    .pass_issue       (pass_issue),
+    .pass_entry       (pass_entry),
     .cmd_step         (cmd_step),
     .cmd_src          (cmd_src),
     .cmd_entry        (cmd_entry),
@@ -703,6 +752,7 @@ module rs_spine #(
     .cmd_north        (cmd_north),
     .cmd_south        (cmd_south),
     .cmd_pass_north   (cmd_pass_north),
+    .cmd_pass_entry   (cmd_pass_entry),
     .cmd_pass_south   (cmd_pass_south)
   );
 

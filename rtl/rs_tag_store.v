@@ -5,6 +5,7 @@ module rs_tag_store (
   input  wire        reset,
   input  wire        test_mode,
   input  wire [59:0] node_map,
+  input  wire        command_taken,
   output wire        map_ready,
   output wire        map_spare,
   input  wire        write_valid,
@@ -22,15 +23,16 @@ module rs_tag_store (
 );
 
   // Node map copies
-  // A command keeps the index of the copy that was current when it was
-  // accepted, until its nodes are read out. Four copies cover every pending
-  // command unless the map is rewritten four times while commands wait.
-  // Copies are taken from a register one cycle behind the map, and a flag
-  // records whether the map has moved since the newest copy, so no wide
+  // The map is sampled when a command is taken at the port, because the
+  // command may wait in the command buffer for a slot while the ring writes
+  // the map. A command keeps the index of the copy made from that sample
+  // until its nodes are read out. Four copies cover every pending command
+  // unless the map is rewritten four times while commands wait. A flag
+  // records whether the sample may differ from the newest copy, so no wide
   // compare sits in front of the command port.
   reg  [1:0]   newest;
   reg          changed;
-  reg  [59:0]  map_delayed;
+  reg  [59:0]  map_taken;
   wire [239:0] copies;
   wire         map_moved;
   wire         map_same;
@@ -43,7 +45,7 @@ module rs_tag_store (
   wire [1:0]   write_version;
   integer      i;
 
-  assign map_moved = node_map != map_delayed;
+  assign map_moved = command_taken & (node_map != map_taken);
   assign map_same = ~changed;
   assign spare = ~in_use & ~(4'd1 << newest);
 
@@ -79,7 +81,7 @@ module rs_tag_store (
       );
 
       always @(posedge copy_clk) begin
-        stored <= map_delayed;
+        stored <= map_taken;
       end
 
       assign copies[60*copy +: 60] = stored;
@@ -87,7 +89,9 @@ module rs_tag_store (
   endgenerate
 
   always @(posedge clk) begin
-    map_delayed <= node_map;
+    if (command_taken) begin
+      map_taken <= node_map;
+    end
   end
 
   always @(posedge clk) begin

@@ -13,6 +13,7 @@ module rs_write_sequencer #(
   input  wire         encode_valid,
   input  wire [159:0] encode_coef,
   input  wire         north_wr_valid,
+  input  wire         array_request,
   output reg          north_wr_ready,
   input  wire         south_out_credit,
   output reg          south_link_ready,
@@ -152,6 +153,7 @@ module rs_write_sequencer #(
   wire [7:0] base;
   wire [7:0] held_back;
   wire       open_now;
+  wire       yield;
   wire       ready_if_accept;
   wire       ready_if_idle;
   wire [7:0] credits_if_accept;
@@ -176,15 +178,31 @@ module rs_write_sequencer #(
   assign need_after = (line[4:2] == 3'd6) & (line[1:0] == 2'd3) ? 8'd3 : need;
   assign open_now = head_valid & ~load & encode_valid;
 
+  // Hold a beat back for a waiting survivor only early in the page
+  // Later in the page the fragment-7 gaps are near, and the survivor takes one
+  // of them instead of a write cycle. The beat already taken in the cycle of
+  // the request still has the array, so the request is ignored once.
+  reg yield_hold;
+
+  assign yield = array_request & ~yield_hold & (line < 5'd10);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      yield_hold <= 1'b0;
+    end else begin
+      yield_hold <= yield;
+    end
+  end
+
   // After an accepted beat: the next line of the page, unless the beat was in
   // fragment 7, whose rows fill the next two south cycles
-  assign ready_if_accept = open_now & ~fragment7 & (base >= need_after);
+  assign ready_if_accept = open_now & ~yield & ~fragment7 & (base >= need_after);
   assign credits_if_accept = base - (ready_if_accept ? need_after : 8'd0);
 
   // Without a beat: the same line, with the held credits given back
   assign held_back = north_wr_ready ? need : 8'd0;
   assign gap_idle = (gap == 2'd0) ? 2'd0 : gap - 2'd1;
-  assign ready_if_idle = open_now & (gap_idle == 2'd0) & ((base + held_back) >= need);
+  assign ready_if_idle = open_now & ~yield & (gap_idle == 2'd0) & ((base + held_back) >= need);
   assign credits_if_idle = base + held_back - (ready_if_idle ? need : 8'd0);
 
   always @(posedge clk) begin

@@ -23,7 +23,7 @@ module ring_tb;
   reg         drop_pulse;
 
   wire         core_reset;
-  wire         slice_reset;
+  wire         core_hold;
   wire         ring_reset;
   wire         ring_reset_core;
   wire         ring_out_valid;
@@ -54,7 +54,7 @@ module ring_tb;
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .core_reset      (core_reset),
-    .slice_reset     (slice_reset),
+    .core_hold       (core_hold),
     .ring_reset      (ring_reset),
     .ring_reset_core (ring_reset_core)
   );
@@ -479,7 +479,7 @@ module ring_tb;
       @(posedge clk);
       #0.05;
       check(core_reset == (k < 3), "core_reset falls on clk edge 3");
-      check(slice_reset == (k < 4), "slice_reset falls on clk edge 4");
+      check(core_hold == (k < 2), "core_hold falls on clk edge 2");
     end
     @(negedge ring_clk);
     ring_rst_n = 1'b1;

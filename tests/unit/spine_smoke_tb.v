@@ -253,6 +253,16 @@ module spine_smoke_tb;
     if (south_in_valid) last_survivor[south_in_header[36:35]] = cycle;
   end
 
+  // Control outputs known once the engine is out of reset
+  reg out_of_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (out_of_reset && ^{north_cmd_ready, north_wr_ready, north_rd_valid, north_query_ready, north_grant_valid, north_done_valid, south_out_valid, south_out_header_valid, south_in_credit, south_link_ready} === 1'bx) begin
+      errors = errors + 1;
+      $display("FAIL cycle %0d: unknown control output", cycle);
+    end
+  end
+
   // North sink
   always @(posedge clk) begin
     if (north_rd_valid && north_rd_ready) begin
@@ -319,6 +329,7 @@ module spine_smoke_tb;
       check(!(south_link_ready && ready_edge < 6), "link ready after the sixth edge");
     end
     $display("north_cmd_ready rose after edge %0d", ready_edge);
+    out_of_reset = 1'b1;
     check(ready_edge == 6, "ready after the sixth edge");
     south_peer_ready = 1'b1;
 
