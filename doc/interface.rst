@@ -203,7 +203,9 @@ waiting for data, its encode entry is valid and the south output holds the
 credits for the beat. Lines 0 to 27 can be taken one a cycle. Lines 28 to 31
 (fragment 7) are taken at most one in three cycles, because each of them sends
 two parity beats south as well. A written page therefore takes 40 cycles at the
-south edge.
+south edge. While a survivor of a degraded read waits for the array with the
+reply buffer full, ``north_wr_ready`` stays low for one cycle in lines 0 to 9
+of a page, so the page takes one cycle more.
 
 North port: read beats
 ----------------------

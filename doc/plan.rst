@@ -221,7 +221,7 @@ figures in full, and the budget page the slice port budgets.
      - Two data buses, the step command, clock, reset, scan
      - ``engine-place-5``
    * - Spine cells
-     - 49,666 synthesized with 16 slots
+     - 49,666 synthesized with 16 slots, before the pass lane
      - ORFS synthesis, slices as black boxes
      - ``engine-place-5``
    * - Spine width
@@ -244,12 +244,14 @@ figures in full, and the budget page the slice port budgets.
 The engine comes out at about 199,000 cells against the planned 113,000. The
 slice is 1.5 times its 24,000-cell estimate, mostly in the multiply array and
 the queues, and the spine 3.5 times its 14,000, mostly in the 64-tag tables
-(line masks and generations) and the request queue, which the specification
-added after the plan. The page slots are therefore set to 12, the fewest that
-the requirements accept, which comes nearest to the planned size. At a
-1.5 us node round trip, 12 slots sustain 12 x 4 KB / 1.5 us = 33 GB/s of
-degraded reads. The power density, bump pitch and strap widths wait for the
-first power run of the routed levels.
+(line masks, generations and page numbers) and the 64-entry order queue, which
+the specification added after the plan. The slot count hardly moves this: a
+Yosys synthesis of the spine alone gave 35,074 cells with 16 slots and 33,381
+with 12, 1,700 cells in about 199,000. The slots therefore stay at 16, which
+sustain 16 x 4 KB / 1.5 us = 44 GB/s of degraded reads at a 1.5 us node round
+trip, where 12 would give 33 GB/s. The size is listed as open. The power
+density, bump pitch and strap widths wait for the first power run of the
+routed levels.
 
 The slice width must carry its north and south pins. At 516 pins on the north
 edge and one M5 track of 0.048 um a pin, the slice would need 24.8 um, and at
