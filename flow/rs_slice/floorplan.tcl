@@ -142,7 +142,7 @@ proc lane_pins {lane buses} {
 }
 
 set north_control [list scan_in\[0\] scan_en test_mode reset clk]
-foreach name {cmd_step cmd_src cmd_first cmd_north cmd_south cmd_pass_north cmd_pass_south
+foreach name {cmd_step cmd_src cmd_first cmd_north cmd_south cmd_pass_north cmd_pass_south cmd_pass_entry
               cmd_entry cmd_addr cmd_coef0 cmd_coef1} {
   set field {}
   foreach bterm [$block getBTerms] {
