@@ -35,7 +35,7 @@ set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set ports [llength [$block getBTerms]]
 set buffer_area [expr {$ports * [$port_buffer getWidth] * [$port_buffer getHeight] / double($dbu * $dbu)}]
 set tap_share 0.006
-set repair_growth 1.03
+set repair_growth 1.02
 set core_area [expr {($cell_area * $repair_growth + $buffer_area + $macro_area) / ($block_util - $tap_share)}]
 
 # Size the core on the site grid
