@@ -109,15 +109,20 @@ module rs_north_tracker (
   assign pass_position = row1_position + {2'd0, second_rows[1]};
   assign count_next = count - {3'd0, pop} + {3'd0, second_rows[0]} + {3'd0, second_rows[1]} + {3'd0, first_pass};
 
+  // Write each entry under its own decoded enable
+  // A part select at a variable offset is written out by Yosys as a select
+  // from a negative index, which Verilator shifts the wrong way.
   always @(posedge clk) begin
-    if (second_rows[0]) begin
-      entries[12*write_pointer +: 12] <= row0_entry;
-    end
-    if (second_rows[1]) begin
-      entries[12*row1_position +: 12] <= row1_entry;
-    end
-    if (first_pass) begin
-      entries[12*pass_position +: 12] <= pass_entry;
+    for (i = 0; i < 8; i = i + 1) begin
+      if (second_rows[0] & (write_pointer == i[2:0])) begin
+        entries[12*i +: 12] <= row0_entry;
+      end
+      if (second_rows[1] & (row1_position == i[2:0])) begin
+        entries[12*i +: 12] <= row1_entry;
+      end
+      if (first_pass & (pass_position == i[2:0])) begin
+        entries[12*i +: 12] <= pass_entry;
+      end
     end
   end
 

@@ -77,9 +77,14 @@ module rs_reply_parser #(
 
   assign in_fields = {south_in_header[63:62] == 2'd3, south_in_header[41], south_in_header[51:46], south_in_header[45:42], south_in_header[40:37], south_in_header[55:52], south_in_header[36:35]};
 
+  // Write each entry under its own decoded enable
+  // A part select at a variable offset is written out by Yosys as a select
+  // from a negative index, which Verilator shifts the wrong way.
   always @(posedge clk) begin
-    if (arrive) begin
-      entries[22*write_pointer +: 22] <= in_fields;
+    for (i = 0; i < 8; i = i + 1) begin
+      if (arrive & (write_pointer == i[2:0])) begin
+        entries[22*i +: 22] <= in_fields;
+      end
     end
   end
 
