@@ -19,10 +19,10 @@ cases:
 test-model:
 	python3 model/test_model.py
 
-# Bench and lock at each level
+# Bench, mutants and lock at each level
 ci-function:
-	signoff run signoff/rs_engine.toml --only lock,design,bench -j $(JOBS) --out build/ci/engine-function
-	signoff run signoff/rs_slice.toml --only lock,design,bench -j $(JOBS) --out build/ci/slice-function
+	signoff run signoff/rs_engine.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/engine-function
+	signoff run signoff/rs_slice.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/slice-function
 
 # Unit bench of the ring node, crossing and register file
 ci-unit:
