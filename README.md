@@ -46,8 +46,8 @@ Open:
 
 - The engine misses 1.0 GHz at placement by 106 ps after the pass lane was
   added (busy-tag look-up into the command ready, the write sequencer's
-  hold-back, the slot decode on the step command; see `runs/engine-place-6.rst`).
-- The engine is about 1.8 times the planned cell count (`runs/sizing.rst`).
+  hold-back, the slot decode on the step command; see the run record "Engine placement with the pass lane").
+- The engine is about 1.8 times the planned cell count (run record "Cell counts and the slot count").
 - Four surviving mutants need better tests (north queue slot sum, north
   tracker held count, completion decode, tag-table finish select).
 - Clock trees, routing, GDS, the hand-off views, the whole sign-off run, flat
