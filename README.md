@@ -31,14 +31,14 @@ routing, GDS and the whole sign-off run have not been done.
 | Static IR drop per rail | at most 2% (0.6% slice, 1.4% top) | not run | |
 | Cells as placed | about 113,000 | 4 x 37,512 + 57,501 = 207,549 (not met) | `slice-pass-lane`, `engine-place-6` |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 at the engine, four survivors listed | `signoff run --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 | engine 27 of 30 and 19 of 20; slice 25 of 30 (not met, listed in `signoff/pending`) | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | not run | |
 
 ## Status
 
 Closed: the specification and review table, the reference model and the two
 Murphi models (`make model`), the RTL at full size, the testbench with all
-twelve runs passing at both levels, mutants, the constraints of both modes at
+twelve runs passing at both levels, the engine's mutants, the constraints of both modes at
 both levels, and both levels placed on their designed floorplans with their
 target checks and early sign-off passing.
 
@@ -48,8 +48,10 @@ Open:
   added (busy-tag look-up into the command ready, the write sequencer's
   hold-back, the slot decode on the step command; see the run record "Engine placement with the pass lane").
 - The engine is about 1.8 times the planned cell count (run record "Cell counts and the slot count").
-- Four surviving mutants need better tests (north queue slot sum, north
-  tracker held count, completion decode, tag-table finish select).
+- Surviving mutants need better tests: at the engine the north queue slot
+  sum, the north tracker's held count, the completion decode and the tag
+  table's finish select; at the slice single GF product bits, the result XOR
+  and a reset constant, which leave the slice at 25 of 30.
 - Clock trees, routing, GDS, the hand-off views, the whole sign-off run, flat
   timing, IR drop, scan flush, coverage and the four-state reset simulation
   have not been run, so nothing is signed off.
