@@ -25,25 +25,36 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Budgets as derived in Slice port budgets. The engine's pins give 3000 ps in
-# shift, and the engine's own buffers and wires add to it as in functional
-# mode. The spine drives the command and reset as it does there.
+# Budgets as revised once from the first flat run (Slice port budgets). The
+# spine drives the command and reset as it does in functional mode.
 set outside [at_mean_arrival clk]
 
 # Spine outputs
-set_input_delay {*}$outside -max 850 [get_ports cmd_*]
-set_input_delay {*}$outside -min 60 [get_ports cmd_*]
-set_input_delay {*}$outside -max 190 [get_ports reset]
-set_input_delay {*}$outside -min 60 [get_ports reset]
+set_input_delay {*}$outside -max 895 [get_ports cmd_*]
+set_input_delay {*}$outside -min 95 [get_ports cmd_*]
+set_input_delay {*}$outside -max 380 [get_ports reset]
+set_input_delay {*}$outside -min 90 [get_ports reset]
 
 # Data pins straight below and above the engine's pins
-set_input_delay {*}$outside -max 3050 [get_ports {north_wr_valid north_wr_data[*] south_in_data[*]}]
-set_input_delay {*}$outside -min 15 [get_ports {north_wr_valid north_wr_data[*] south_in_data[*]}]
-set_output_delay {*}$outside -max 3050 [get_ports {north_rd_data[*] south_out_data[*]}]
-set_output_delay {*}$outside -min 15 [get_ports {north_rd_data[*] south_out_data[*]}]
+set_input_delay {*}$outside -max 3135 [get_ports north_wr_data[*]]
+set_input_delay {*}$outside -min 0 [get_ports north_wr_data[*]]
+set_input_delay {*}$outside -max 3160 [get_ports south_in_data[*]]
+set_input_delay {*}$outside -min 0 [get_ports south_in_data[*]]
+set_output_delay {*}$outside -max 2990 [get_ports north_rd_data[*]]
+set_output_delay {*}$outside -min 25 [get_ports north_rd_data[*]]
+set_output_delay {*}$outside -max 3000 [get_ports south_out_data[*]]
+set_output_delay {*}$outside -min 30 [get_ports south_out_data[*]]
 
-# Pins shared by the four slices, and scan
-set_input_delay {*}$outside -max 3175 [get_ports {north_rd_ready south_in_valid scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 50 [get_ports {north_rd_ready south_in_valid scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max 3175 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 50 [get_ports scan_out[*]]
+# Pins shared by the four slices
+set_input_delay {*}$outside -max 3275 [get_ports north_wr_valid]
+set_input_delay {*}$outside -min 60 [get_ports north_wr_valid]
+set_input_delay {*}$outside -max 3200 [get_ports north_rd_ready]
+set_input_delay {*}$outside -min 40 [get_ports north_rd_ready]
+set_input_delay {*}$outside -max 3165 [get_ports south_in_valid]
+set_input_delay {*}$outside -min 35 [get_ports south_in_valid]
+
+# Scan and test, from the engine's pins above the spine
+set_input_delay {*}$outside -max 3315 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max 2990 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 25 [get_ports scan_out[*]]

@@ -225,7 +225,77 @@ budgets. The largest misses are the reset (377.5 ps against 190 ps, a
 pipelined reset that needs a budget of its own), ``north_wr_valid``, which the
 budget took for a data pin straight below its engine pin although it is
 shared through the spine, and ``south_in_valid`` and ``north_rd_ready`` into
-the far slices. The single revision comes with timing closure and is not
-written yet.
+the far slices.
 
 .. include:: budget_table_before.rst
+
+Revision
+--------
+
+Every budget was revised once from the first flat run. Each maximum is the
+latest figure over the four contexts at SS, rounded up to 5 ps, and each
+minimum the earliest at FF less the 5 ps hold margin, rounded down to 5 ps.
+``north_wr_valid`` now has a budget of its own, because it reaches the four
+slices through the spine while ``north_wr_data`` comes straight from the pins
+above. The slice is built and signed off against these figures
+(``constraints/rs_slice.func.sdc``, ``constraints/rs_slice.shift.sdc`` and
+``[[timing.port]]`` in ``signoff/rs_slice.toml``).
+
+.. list-table:: Revised budgets (ps)
+   :header-rows: 1
+
+   * - Port group
+     - First max / min
+     - Revised max / min (functional)
+     - Revised max / min (scan shift)
+   * - ``cmd_*``
+     - 850 / 60
+     - 895 / 95
+     - 895 / 95
+   * - ``reset``
+     - 190 / 60
+     - 380 / 90
+     - 380 / 90
+   * - ``north_wr_valid``
+     - 450 / 15
+     - 655 / 60
+     - 3275 / 60
+   * - ``north_wr_data``
+     - 450 / 15
+     - 515 / 0
+     - 3135 / 0
+   * - ``north_rd_ready``
+     - 575 / 50
+     - 580 / 40
+     - 3200 / 40
+   * - ``north_rd_data`` (out)
+     - 450 / 15
+     - 410 / 25
+     - 2990 / 25
+   * - ``south_in_data``
+     - 600 / 15
+     - 690 / 0
+     - 3160 / 0
+   * - ``south_in_valid``
+     - 725 / 50
+     - 700 / 35
+     - 3165 / 35
+   * - ``south_out_data`` (out)
+     - 600 / 15
+     - 570 / 25
+     - 3000 / 30
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 575 / 50
+     - 570 / 30
+     - 3315 / 30
+   * - ``scan_out`` (out)
+     - 575 / 50
+     - 410 / 25
+     - 2990 / 25
+
+The data pins' minimum falls to 0, because the engine's port buffer drives the
+slice pin through a short wire with no register between. The slice therefore
+holds these inputs itself. The reset's maximum doubles, because the spine's
+reset distribution is buffered across the north strip to the far slices.
+The step command keeps 75 ps inside the slice for its port buffer and the
+command register's setup.

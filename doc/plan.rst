@@ -127,10 +127,10 @@ Edges are counted from the cycle in which a reply beat is on the south pins
      - Slice
      - Spine
    * - 1
-     - Reply beat written into the south input buffer; write beat into the write input register
+     - Reply beat into the south input register; write beat into the write input register
      - Header captured; write acceptance registered
    * - 2
-     - Command register loaded; write beat moved to the write stage register
+     - Command register loaded; reply beat written into the south input buffer; write beat moved to the write stage register
      - Slot, mask and coefficient look-up and the wire to the slices, in cycle 1
    * - 3
      - Source beat selected in cycle 2, both products registered; stripe word read; pass beat into the north queue; write beat into the south output register
@@ -141,6 +141,13 @@ Edges are counted from the cycle in which a reply beat is on the south pins
    * - 5
      - Row 1 from the hold register to the south output
      -
+
+A reply beat is captured in the south input register and written into the
+buffer entry at the next edge, so that the entries' clock gates are enabled
+from registers only. An enable from the pins would have to arrive ahead of the
+gates' early clock, which missed setup by 40 ps at SS in slice-route-3. The
+command that reads the beat is loaded on the same edge as the write, and the
+entry is read in the cycle after it, so the latency is unchanged.
 
 An accumulate to the word written one cycle earlier takes the forward register
 in place of the read data, because the stripe buffer writes and reads that word

@@ -5,7 +5,7 @@ SLICE_FLOW    := $(SLICE_ROOT)/flow/rs_slice
 SLICE_BUILD   := $(SLICE_ROOT)/build/rs_slice
 PLATFORM_COPY := $(SLICE_ROOT)/build/platform
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 OPENROAD  ?= openroad
 ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 

@@ -277,12 +277,15 @@ module rs_slot_table #(
     end
   end
 
+  // Select the picked slot's next generation
+  // Each slot's increment comes ahead of the select, because the pick is the
+  // longest path of the spine.
   always @* begin
     free_index = 4'd0;
     free_generation = 4'd0;
     for (i = 0; i < SLOTS; i = i + 1) begin
       free_index = free_index | (free_grant[i] ? i[3:0] : 4'd0);
-      free_generation = free_generation | (generation[4*i +: 4] & {4{free_grant[i]}});
+      free_generation = free_generation | ((generation[4*i +: 4] + 4'd1) & {4{free_grant[i]}});
     end
   end
 
@@ -290,7 +293,7 @@ module rs_slot_table #(
     any_free <= allocating ? (|(open_slots & ~next_grant)) : (|open_slots);
     next_grant <= free_grant;
     next_slot <= free_index;
-    next_generation <= free_generation + 4'd1;
+    next_generation <= free_generation;
   end
 
   // Entries in use

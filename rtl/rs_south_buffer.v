@@ -14,19 +14,26 @@ module rs_south_buffer (
   output wire [255:0] pass_data
 );
 
-  reg  [2:0]    write_pointer;
-  wire          write_accept;
+  reg           input_valid;
+  reg  [255:0]  input_data;
+  reg  [7:0]    write_pointer;
   wire [2047:0] selected;
   wire [2047:0] pass_selected;
 
-  // Advance the write pointer on every accepted beat
-  assign write_accept = write_valid & ~reset;
+  // Capture every beat in the input register
+  // The entries' gate enables then come from registers only, because an
+  // enable from the pins would have to arrive ahead of the gate's early clock.
+  always @(posedge clk) begin
+    input_valid <= write_valid & ~reset;
+    input_data <= write_data;
+  end
 
+  // Advance the one-hot write pointer on every captured beat
   always @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 3'd0;
-    end else if (write_valid) begin
-      write_pointer <= write_pointer + 3'd1;
+      write_pointer <= 8'd1;
+    end else if (input_valid) begin
+      write_pointer <= {write_pointer[6:0], write_pointer[7]};
     end
   end
 
@@ -41,7 +48,7 @@ module rs_south_buffer (
       wire         pass_hit;
       wire [255:0] stored;
 
-      assign write_hit = write_accept & (write_pointer == ENTRY);
+      assign write_hit = input_valid & write_pointer[i];
       assign read_hit = read_enable & (read_entry == ENTRY);
       assign pass_hit = pass_enable & (pass_entry == ENTRY);
 
@@ -51,7 +58,7 @@ module rs_south_buffer (
         .clk       (clk),
         .test_mode (test_mode),
         .enable    (write_hit),
-        .data_in   (write_data),
+        .data_in   (input_data),
         .data_out  (stored)
       );
 

@@ -11,13 +11,14 @@ from pathlib import Path
 
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 GROUPS = [
-    "cmd_*", "reset", "north_wr", "north_rd_ready", "north_rd_data",
+    "cmd_*", "reset", "north_wr_valid", "north_wr_data", "north_rd_ready", "north_rd_data",
     "south_in_data", "south_in_valid", "south_out_data", "scan_in", "scan_out",
 ]
 GROUP_TITLES = {
     "cmd_*": "``cmd_*``",
     "reset": "``reset``",
-    "north_wr": "``north_wr_valid``, ``north_wr_data``",
+    "north_wr_valid": "``north_wr_valid``",
+    "north_wr_data": "``north_wr_data``",
     "north_rd_ready": "``north_rd_ready``",
     "north_rd_data": "``north_rd_data`` (out)",
     "south_in_data": "``south_in_data``",

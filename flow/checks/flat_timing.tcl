@@ -159,7 +159,8 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 set groups {
   cmd_* {cmd_*}
   reset {reset}
-  north_wr {north_wr_valid north_wr_data*}
+  north_wr_valid {north_wr_valid}
+  north_wr_data {north_wr_data*}
   north_rd_ready {north_rd_ready}
   north_rd_data {north_rd_data*}
   south_in_data {south_in_data*}

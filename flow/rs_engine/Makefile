@@ -4,7 +4,7 @@ ENGINE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ENGINE_FLOW  := $(ENGINE_ROOT)/flow/rs_engine
 ENGINE_BUILD := $(ENGINE_ROOT)/build/rs_engine
 
-ENGINE_THREADS ?= 4
+ENGINE_THREADS ?= 8
 ENGINE_SDC     := $(ENGINE_ROOT)/constraints/rs_engine.func.sdc
 
 # Slice views: the routed slice's hand-off views, or for a quick run of the

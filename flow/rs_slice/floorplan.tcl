@@ -28,14 +28,15 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [llength $macros] macros, $macro_area um2; cells $cell_area um2"
 
-# Size for the placed slice, which also holds a buffer a port, the taps
-# (0.6% of the core) and what placement repair adds (3% of the cells, as
-# measured on the first placed run).
+# Size for the routed slice, which also holds a buffer a port, the taps
+# (0.6% of the core) and what scan, the tree and repair add. From the scan
+# netlist to the routed slice-route-3, cells and taps grew 12.5%, port
+# buffers included, so the other cells grow by 10%.
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set ports [llength [$block getBTerms]]
 set buffer_area [expr {$ports * [$port_buffer getWidth] * [$port_buffer getHeight] / double($dbu * $dbu)}]
 set tap_share 0.006
-set repair_growth 1.02
+set repair_growth 1.10
 set core_area [expr {($cell_area * $repair_growth + $buffer_area + $macro_area) / ($block_util - $tap_share)}]
 
 # Size the core on the site grid
