@@ -39,18 +39,24 @@ module rs_slice (
   wire [255:0] buffer_data;
   wire [255:0] pass_data;
 
-  reg          command_step;
+  reg          command_reset;
+  reg          loaded_step;
+  reg  [1:0]   loaded_north;
+  reg          loaded_south;
+  reg          loaded_pass_north;
+  reg          loaded_pass_south;
+  wire         command_step;
   reg          command_source;
   reg  [2:0]   command_entry;
   reg  [5:0]   command_address;
   reg          command_first;
   reg  [7:0]   command_coefficient0;
   reg  [7:0]   command_coefficient1;
-  reg  [1:0]   command_north;
-  reg          command_south;
-  reg          command_pass_north;
+  wire [1:0]   command_north;
+  wire         command_south;
+  wire         command_pass_north;
   reg  [2:0]   command_pass_entry;
-  reg          command_pass_south;
+  wire         command_pass_south;
 
   wire [255:0] source_beat;
   wire         read_enable;
@@ -126,21 +132,23 @@ module rs_slice (
     command_pass_entry <= cmd_pass_entry;
   end
 
+  // Clear the steps that were loaded in reset
+  // The reset is registered beside the steps and cleared behind them, so that
+  // no reset gate sits on the command's short input path.
   always @(posedge clk) begin
-    if (reset) begin
-      command_step <= 1'b0;
-      command_north <= 2'b00;
-      command_south <= 1'b0;
-      command_pass_north <= 1'b0;
-      command_pass_south <= 1'b0;
-    end else begin
-      command_step <= cmd_step;
-      command_north <= cmd_north;
-      command_south <= cmd_south;
-      command_pass_north <= cmd_pass_north;
-      command_pass_south <= cmd_pass_south;
-    end
+    command_reset <= reset;
+    loaded_step <= cmd_step;
+    loaded_north <= cmd_north;
+    loaded_south <= cmd_south;
+    loaded_pass_north <= cmd_pass_north;
+    loaded_pass_south <= cmd_pass_south;
   end
+
+  assign command_step = loaded_step & ~command_reset;
+  assign command_north = loaded_north & {2{~command_reset}};
+  assign command_south = loaded_south & ~command_reset;
+  assign command_pass_north = loaded_pass_north & ~command_reset;
+  assign command_pass_south = loaded_pass_south & ~command_reset;
 
   // Select the source beat
   assign source_beat = buffer_data | ({256{~command_source}} & write_stage_data);

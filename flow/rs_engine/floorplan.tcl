@@ -137,9 +137,14 @@ set spine_x0 [expr {$spine_x0 + $channel_width}]
 set spine_x1 [expr {$spine_x1 - $channel_width}]
 puts [format "floorplan: spine from %.3f to %.3f um" $spine_x0 $spine_x1]
 
-# Cut the rows under the slices and their halo
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $channel_width -halo_width_y 0.0
+# Cut the rows under the slices, their halo and one row beyond each edge
+# A strip row that abuts a slice puts its rail on the slice's edge, half over
+# the slice's M1 and M2 obstruction, where no strap can drop a via onto it.
+# Taps stand 20 um apart in each row, since at 25 um some of the 11 um DRC
+# windows in the spine held no tap and broke ACTIVE.LUP.1.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $channel_width -halo_width_y $row_height
 
 # Place each data port over its slice pin
 foreach bterm $data_ports {

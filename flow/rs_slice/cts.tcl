@@ -193,6 +193,37 @@ puts "cts: after the tree"
 report_worst_slack -max
 report_worst_slack -min
 
+# Delay the command registers' clock
+# The step command arrives 895 ps after the mean clock arrival and goes
+# straight into the command register, so a register clocked at the early end
+# of the tree misses setup. Each command register gets buffers on its clock
+# until its arrival at SS is at least 5 ps after the mean. More would be taken
+# from the buffer read select behind it (10 ps short at 20 ps, slice-route-4).
+set delay_master BUFx2_ASAP7_75t_L
+set delay_index 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set target [expr {[dict get $means ss] + 5e-12}]
+  set early {}
+  dict for {pin corners} $pins {
+    if {![string match command_* [get_full_name [$pin instance]]]} continue
+    if {[dict get $corners ss] >= $target} continue
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  if {![dict size $early]} break
+  dict for {net loads} $early {
+    insert_buffer -buffer_cell $delay_master -net $net -load_pins [get_pins $loads] \
+      -buffer_name clock_command$delay_index -net_name clk_command$delay_index
+    incr delay_index
+  }
+  detailed_placement
+}
+puts "cts: $delay_index clock buffers delay the command registers"
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 # Buffer the new enable and test nets
 # The resizer skips nets held by case analysis, and test_mode now reaches
 # every gate copy, so the case analysis is lifted for this step.

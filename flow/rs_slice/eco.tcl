@@ -14,6 +14,7 @@ foreach corner {ss ff} { read_spef -corner $corner $build/6_route.spef }
 read_sdc $::env(SLICE_ROOT)/constraints/rs_slice.func.sdc
 foreach corner {ss ff} { read_spef -corner $corner $build/6_route.spef }
 puts "eco: before repair"
+report_worst_slack -max
 report_worst_slack -min
 
 # Split the loads of nets near the slew limit
@@ -67,6 +68,10 @@ puts "eco: $split nets split for slew"
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Repair setup at SS on the extracted wires
+repair_timing -setup -skip_last_gasp
+report_worst_slack -max
+
 # Lock the routed cells that kept their size, so that only new and resized
 # cells move
 set routed {}
@@ -110,7 +115,25 @@ foreach net $touched {
 puts "eco: $added cells added, $resized resized, [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 set_routing_layers -signal M2-M6 -clock M4-M6
-detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1
+
+# Route the touched nets
+# The router can stop on a pin of an untouched cell that it finds no access
+# to (DRT-1231, slice-route-4), and a second incremental route then left 107
+# violations. Every signal wire is then taken off and the slice routed again
+# on its guides.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231} $route_log]} { error $message }
+  puts "eco: no pin access in the incremental route, every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1
+}
 puts "eco: [drt::detailed_route_num_drvs] violations left"
 
 write_db $build/6_eco.odb
