@@ -136,6 +136,11 @@ cross above ``u_slice1`` and ``u_slice2`` to the outer slices. The strip's 28
 rows give them 157 M4 tracks and 118 M6 tracks. The south strip takes two rows
 of port buffers and ``south_in_valid``, which runs to all four slices.
 
+Over the slices, each strip's rows stop one row short of the slice's edge. A
+row that abuts a slice puts its shared rail half over the slice's M1 and M2
+obstruction, which is a short, and no strap can drop a via onto it there, so
+its cells were fed along 218 um of rail (VSS drop 3.61% in engine-route-1).
+
 Pins
 ----
 

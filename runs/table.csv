@@ -28,3 +28,7 @@ slice-route-2/route,6_route,-0.0399,-5.82,0.0016,0,0,7969,41174
 slice-route-2/eco,6_final,-0.0399,-5.82,0.0059,0,0,7971,41203
 engine-route-1,6_final,-0.1004,-23.21,-0.0069,0,0,,60473
 slice-route-3/signoff,6_final,-0.0400,-5.84,0.0058,0,0,7971,41207
+slice-route-4/global-route,6_global_route,-0.0092,-0.0416,0.0151,0,,,44264
+slice-route-4/eco,6_final,-0.0102,,0.0248,0,107,,
+slice-route-5/global-route,6_global_route,-0.0094,-0.0938,0.0083,0,,8352,44787
+slice-route-5/signoff,6_final,-0.0014,-0.0025,0.0064,0,0,8352,44790

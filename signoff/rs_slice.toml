@@ -29,11 +29,12 @@ reason = "scan chains are stitched after global placement"
 
 # Port budgets of the slice, one pair per port group over the four contexts
 # (latest at SS, earliest at FF less 5 ps), as revised once from the first
-# flat run in the budget table.
+# flat run in the budget table. A named entry may only tighten the "*" entry,
+# so "*" holds the loosest pair and every group is named.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.09, 0.38]
+input_ns = [0.095, 0.38]
 output_ns = [0.025, 0.41]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -42,6 +43,11 @@ load_ff = 4.0
 name = "cmd_*"
 modes = ["func"]
 input_ns = [0.095, 0.895]
+
+[[timing.port]]
+name = "reset"
+modes = ["func"]
+input_ns = [0.09, 0.38]
 
 [[timing.port]]
 name = "north_wr_data*"
@@ -92,8 +98,8 @@ input_ns = [0.03, 0.57]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.09, 0.38]
-output_ns = [0.025, 2.99]
+input_ns = [0.095, 0.38]
+output_ns = [0.03, 2.99]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -101,6 +107,11 @@ load_ff = 4.0
 name = "cmd_*"
 modes = ["shift"]
 input_ns = [0.095, 0.895]
+
+[[timing.port]]
+name = "reset"
+modes = ["shift"]
+input_ns = [0.09, 0.38]
 
 [[timing.port]]
 name = "north_wr_data*"
