@@ -264,3 +264,13 @@ The slice width must carry its north and south pins. At 558 pins on the north
 edge and one M5 track of 0.048 um a pin, the slice would need 26.8 um, and at
 the plan's 2.9 tracks a pin 77.7 um, so the area-driven width of 106.5 um leaves
 4.0 tracks a pin (513 pins on the south edge leave 4.3).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a9951e7``, the last change that the first full
+pass called for: the south input register, the generation increment ahead of
+the slot pick and the command register's reset behind it. Every later RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit names that reason.
+

@@ -27,7 +27,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization: cells, taps and macros over the core
-set target 56.0
+# The floorplan sizes the core for 56% once routed, allowing 10% of cell
+# growth from the scan netlist, of which placement adds about 2%. The placed
+# slice therefore comes to about 53%.
+set target 53.0
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -40,7 +40,7 @@ define engine_stage
 endef
 
 .PHONY: engine-views engine-synth engine-floorplan engine-place engine-check engine-cts \
-  engine-global-route engine-route engine-final engine-gds FORCE
+  engine-global-route engine-route engine-eco engine-final engine-gds FORCE
 
 # Stamps of input hashes, rewritten only when a hash changes, so that a
 # stage reruns on a change of content and not on a touch
@@ -135,14 +135,30 @@ $(ENGINE_BUILD)/route.inputs: $(ENGINE_BUILD)/6_global_route.odb
 $(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/route.inputs
 	$(call engine_stage,route)
 
-ENGINE_INPUTS_final := $(ENGINE_BUILD)/6_route.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_COMMON)
-$(ENGINE_BUILD)/final.inputs: $(ENGINE_BUILD)/6_route.odb
+# Slew and hold repair on the routed engine, timed with its extracted wires
+# Extraction rewrites the wires that it reads, so it has a session of its own.
+ENGINE_SHIFT_SDC := $(ENGINE_ROOT)/constraints/rs_engine.shift.sdc
+ENGINE_EXTRACT   := $(ENGINE_ROOT)/flow/rs_slice/extract.tcl
+ENGINE_INPUTS_eco := $(ENGINE_BUILD)/6_route.odb $(ENGINE_FLOW)/eco.tcl $(ENGINE_EXTRACT) \
+  $(ENGINE_SHIFT_SDC) $(ENGINE_COMMON)
+$(ENGINE_BUILD)/eco.inputs: $(ENGINE_BUILD)/6_route.odb
+$(ENGINE_BUILD)/6_eco.odb: $(ENGINE_BUILD)/eco.inputs
+	@mkdir -p $(ENGINE_BUILD)/logs
+	@echo "engine: extracting 6_route.odb"
+	@EXTRACT_DB=$(ENGINE_BUILD)/6_route.odb EXTRACT_SPEF=$(ENGINE_BUILD)/6_route.spef \
+	  $(ENGINE_OPENROAD) $(ENGINE_EXTRACT) > $(ENGINE_BUILD)/logs/extract.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/logs/extract.log; exit 1; }
+	$(call engine_stage,eco,ENGINE_SHIFT_SDC=$(ENGINE_SHIFT_SDC))
+
+ENGINE_INPUTS_final := $(ENGINE_BUILD)/6_eco.odb $(ENGINE_FLOW)/final.tcl $(ENGINE_COMMON)
+$(ENGINE_BUILD)/final.inputs: $(ENGINE_BUILD)/6_eco.odb
 $(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/final.inputs
 	$(call engine_stage,final)
 
 engine-cts: $(ENGINE_BUILD)/6_cts.odb
 engine-global-route: $(ENGINE_BUILD)/6_global_route.odb
 engine-route: $(ENGINE_BUILD)/6_route.odb
+engine-eco: $(ENGINE_BUILD)/6_eco.odb
 engine-final: $(ENGINE_BUILD)/6_final.odb
 
 # GDS: the routed DEF streamed out by KLayout with the kit's cell GDS and
@@ -169,8 +185,9 @@ $(ENGINE_BUILD)/6_final.gds: $(ENGINE_BUILD)/gds.inputs
 	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=rs_engine -rd in_def=$(ENGINE_BUILD)/6_final.def \
 	  -rd in_files="$(ENGINE_GDS_IN)" -rd seal_file="" -rd out_file=$(ENGINE_BUILD)/gds/rs_engine.gds \
 	  -rd tech_file=$(ENGINE_BUILD)/gds/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ENGINE_BUILD)/gds.log | grep -E 'ERROR|WARNING'; \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ENGINE_BUILD)/gds.log | grep -iE 'ERROR|WARNING'; \
 	  test $${PIPESTATUS[0]} -eq 0
+	@! grep 'Macro not found in LEF file' $(ENGINE_BUILD)/gds.log
 	mv $(ENGINE_BUILD)/gds/rs_engine.gds $@
 
 engine-gds: $(ENGINE_BUILD)/6_final.gds

@@ -1,0 +1,224 @@
+# Engine slew and hold repair on the routed engine
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/6_route.odb
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Time both corners with the extracted wires
+# The SPEF comes from a session of its own, since extraction rewrites the
+# wires that it reads. It is read again after the SDC, as in the final stage.
+read_corner_libraries
+set ::clock_tree_built 1
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_route.spef
+}
+read_sdc $::env(ENGINE_SDC)
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_route.spef
+}
+source $platform/setRC.tcl
+set_engine_dont_use
+
+# Report the worst slack at each corner
+proc report_corners {stage} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s, %s setup %.2f ps, hold %.2f ps" $stage [string toupper $corner] \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+}
+report_corners "before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Record each cell's master
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# Repair slew with the case analysis lifted
+# The extracted scan enable and test mode trees miss the limit at the clock
+# gate copies and scan flops. The resizer skips nets held by case analysis,
+# so it is lifted for this step.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Lock the routed cells that kept their size, so that only new and resized
+# cells move
+set routed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend routed $inst
+}
+
+# Repair hold at FF in both modes
+# Flat timing read the top's hold 10 ps worse than the top alone, so that
+# much is kept. The shift SDC sets every port delay and case analysis of the
+# functional one again, so it is read over it and back.
+report_corners "after slew repair"
+repair_timing -hold -hold_margin 10
+report_corners "functional hold repaired"
+read_sdc $::env(ENGINE_SHIFT_SDC)
+report_corners "shift, before repair"
+repair_timing -hold -hold_margin 10
+report_corners "shift hold repaired"
+read_sdc $::env(ENGINE_SDC)
+report_corners "functional, after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Legalize the new cells
+global_connect
+detailed_placement
+foreach inst $routed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the new and resized cells, and the nets that they touch
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  lappend changed $inst
+}
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Find the nets of the cells beside them
+# The detailed router stopped with DRT-1231 (a pin without an access point)
+# on a kept net of a flop 0.2 um from a new buffer, when it ripped that net up
+# to repair a violation. The nets of every cell within 0.3 um in the same row
+# are routed again as well.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
+}
+set reach [expr {[$block getDefUnits] * 3 / 10}]
+set beside {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $row_cells [$box yMin]] {
+    lassign $entry other left right
+    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set beside [$net getName] $net
+      }
+    }
+  }
+}
+
+# Take the wires off both sets of nets
+foreach net [concat [dict values $touched] [dict values $beside]] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched, [dict size $beside] beside them"
+
+# List a net's guides, each as its layer and box
+proc guide_boxes {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Route the touched nets globally
+set kept {}
+dict for {name net} $touched {
+  dict set kept $name [guide_boxes $net]
+}
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# Bridge the guides that the global router kept
+# The global router keeps a net's guides while its pins stay in the same
+# gcells. A hold buffer's input can then sit where the old guides met only
+# through the pin that it took over, and the detailed router stops with
+# DRT-0218. Such a net gets M2 rows and M3 columns over all its guides.
+set tech [ord::get_db_tech]
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set grid [$block getGCellGrid]
+set die [$block getDieArea]
+set rows [concat [$grid getGridY] [$die yMax]]
+set columns [concat [$grid getGridX] [$die xMax]]
+set bridged 0
+dict for {name net} $touched {
+  set boxes [guide_boxes $net]
+  if {$boxes eq "" || $boxes ne [dict get $kept $name]} continue
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]
+  foreach bottom [lrange $rows 0 end-1] top [lrange $rows 1 end] {
+    if {$bottom < $y0 || $top > $y1} continue
+    set box [odb::Rect]
+    $box init $x0 $bottom $x1 $top
+    odb::dbGuide_create $net $m2 $m2 $box 0
+  }
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    if {$left < $x0 || $right > $x1} continue
+    set box [odb::Rect]
+    $box init $left $y0 $right $y1
+    odb::dbGuide_create $net $m3 $m3 $box 0
+  }
+  incr bridged
+}
+puts "eco: $bridged nets kept their guides and were bridged"
+
+# Route both sets of nets in detail
+# The router still stopped on DRT-1231 on the first engine built with this
+# stage, on a pin 0.3 um or more from any new cell. Every signal wire is then
+# taken off and the engine routed again on its guides, as in the slice's ECO.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231} $route_log]} { error $message }
+  puts "eco: no pin access in the incremental route, every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1
+}
+check_antennas -report_file $reports/6_eco_antennas.rpt
+puts "eco: [drt::detailed_route_num_drvs] violations left"
+
+write_db $build/6_eco.odb
+puts "eco: wrote $build/6_eco.odb"

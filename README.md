@@ -8,7 +8,7 @@ to two lost fragments when a degraded read returns. It is built in ASAP7 for
 copies of one hardened coding slice (`rs_slice`, two of them mirrored) around a
 flat spine, in the top level `rs_engine`.
 
-<img src="runs/engine-route-1.png" alt="Routed engine, run engine-route-1" width="640">
+<img src="runs/engine-route-2.png" alt="Routed engine, run engine-route-2" width="640">
 
 ## Targets and results
 
@@ -19,61 +19,60 @@ an estimate. The design is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -40.0 ps (250 endpoints), hold +5.8 ps at FF (setup not met) | `slice-route-3` |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -100.4 ps, hold -6.4 ps at FF (not met) | `engine-route-1` |
-| Timing flat across both levels, four contexts | met | setup -100.4 ps at SS, hold -16.2 ps at FF (not met); budget table in `doc/budgets.rst` | `make flat-timing` on `engine-route-1`, `slice-route-3` |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -1.4 ps (6 endpoints, step command inputs), hold +6.4 ps at FF (setup not met) | `slice-route-5` |
+| Engine timing at 1.0 GHz, routed | setup and hold met | setup -97.5 ps in the scoreboard grant logic, hold -0.96 ps at FF without the ECO (flow figures, not met) | `engine-route-2` |
+| Timing flat across both levels, four contexts | met | setup -100.4 ps at SS, hold -16.2 ps at FF (not met); not yet rerun on the revised levels | `make flat-timing` on `engine-route-1`, `slice-route-3` |
+| Slice budgets revised once | revised and tabulated | revised from the first flat run; the table's after half waits for the next flat run | `doc/budgets.rst` |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | SLVT share of cells | at most 35% | 0.79% (1,774 SLVT cells at the top, none in the slice) | `make target-slvt` on `engine-route-1`, `slice-route-3` |
-| Slice utilization | 56% | 55.4% placed, 59.1% routed (not met after routing) | `slice-pass-lane`, `slice-route-3` |
-| Channels and strips | at most 10 um | 2.1 to 2.2 um channels, 7.8 and 5.4 um strips | `make target-channels` on `engine-route-1` |
-| Static IR drop, slice share | at most 0.6% | 0.38% | `slice-route-3` |
-| Static IR drop, engine share | at most 1.4% | VSS 3.61% (not met) | `engine-route-1` |
+| Slice utilization | 56% | 57.1% routed (0.1 point outside the 1% band) | `slice-route-5` |
+| Channels and strips | at most 10 um | 2.16 um channels, 7.83 and 5.40 um strips | `engine-route-2` floorplan |
+| Static IR drop, slice share | at most 0.6% | within the share (sign-off `ir` passes) | `slice-route-5` |
+| Static IR drop, engine share | at most 1.4% | VSS 3.61% (not met); 0.30% estimated with the strip rows cut | `engine-route-1` |
 | Static IR drop, summed per rail | at most 2% | VSS 3.95%, VDD 0.66% (not met) | `signoff-1` |
-| Cells as placed | about 113,000 | 4 x 37,512 + 55,788 = 205,836 placed; 4 x 41,207 + 60,473 = 225,301 routed (not met) | `engine-place-8`, `slice-route-3`, `engine-route-1` |
+| Cells as placed | about 113,000 | 4 x 41,207 + 60,473 = 225,301 routed (not met) | `slice-route-3`, `engine-route-1` |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
-| Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains of 3,103; engine 12 chains, 34,643 flops (placed netlists) | `make scan-flush-slice scan-flush-engine` |
+| Scan chains shift whole | every chain | slice 2 chains on the routed slice; engine 12 chains, 34,643 flops (placed netlist) | `make scan-flush-slice` on `slice-route-5`, `make scan-flush-engine` |
 | No unknown control output after reset | none | none of 11 | `make xcheck` |
 
 ## Status
 
-Closed: the specification and review table, the reference model and the two
-Murphi models (`make model`), the RTL at full size, the testbench with all
-twelve runs passing at both levels, mutants and coverage in CI, the
-constraints of both modes at both levels, both levels placed on their designed
-floorplans with their target checks and early sign-off passing, the slice
-routed to GDS with its hand-off views, and the scan flush, four-state reset,
-flat timing and target scripts.
+The RTL is frozen at commit `a9951e7` (see the plan's "RTL freeze"). Closed:
+the specification and review table, the reference model and the two Murphi
+models (`make model`), the RTL at full size, the testbench with all twelve
+runs passing at both levels, mutants and coverage in CI, the constraints of
+both modes at both levels with the slice budgets revised once, both levels
+routed to GDS through their own stages, the slice's hand-off views, and the
+scan flush, four-state reset, flat timing and target scripts. The slice
+passes 25 sign-off groups, DRC and LVS among them.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Both levels miss setup on `south_in_valid`: the slice by 40.0 ps on its
-  south buffer's gate enables, the engine into the far slices. The port's
-  550 ps, the distribution over the row and the slice's 725 ps budget leave
-  no room; the fix is a one-hot write pointer in the slice or the budget
-  revision.
-- The engine misses setup by 100.4 ps through the tag store's shared read
-  select (the sequencer's load is registered for the next run) and hold by
-  6.4 ps at FF; flat timing reads -16.2 ps of hold at FF.
-- The engine's first sign-off run also failed on slew at the clock gate
-  copies, the slice's changed power pins, the GDS of the mirrored slices,
-  eight M2 rail shorts at the slices' south edge and a VSS drop of 3.61%
-  (run record "Engine routed to GDS"). The structure and crossing misses of
-  that run are fixed in the configuration and pass.
-- The slice budgets have not had their single revision; the "before" half of
-  the budget table is in `doc/budgets.rst`.
-- The slice's utilization is 59.1% after routing against 56%.
+- The slice misses setup by 1.4 ps on six step command inputs against the
+  revised 895 ps budget, and its utilization is 57.1% against 56% +- 1.
+- The engine misses setup by 97.5 ps in the scoreboard's grant logic, a path
+  of 29 cells from the reply parser's pass head (run record
+  "Engine on the revised slice").
+- The engine's ECO stage repairs slew and hold on the extracted wires, but
+  its incremental route stopped on DRT-1231 in `engine-route-2`; it now falls
+  back to a full route, which has not run. The slices' registers sit 24 to
+  27 ps after the spine's mean arrival at FF.
+- The engine's routing shorts, drop, DRC and the mirrored slices' GDS are
+  fixed in the flow (strip rows cut short of the slices, taps 20 um apart,
+  the GDS rule fails on a missing LEF); their sign-off on `engine-route-2` is
+  not yet recorded.
+- Flat timing and the after half of the budget table wait for the engine's
+  next sign-off run. The summed drop is 3.95% on VSS from the first run. The
+  engine's drop analysis gives the slices no current; with each slice's
+  29 mW through the top grid, an estimate gave 1.07% on VDD and 0.91% on VSS.
 - The engine is about twice the planned cell count (run record "Cell
   counts and the slot count").
-- Four slice mutants survive by construction: each inverts one product bit
+- Three slice mutants survive by construction: each inverts one product bit
   in every multiply, and every legal result sums eight contributions.
-- The engine's DRC found 11 rules broken in the spine that stock blocks do
-  not break, cause not yet found (run record "First full sign-off of both
-  levels"); the summed drop is 3.95% on VSS.
-- The scan flush has run on the placed databases only.
-- The RTL is not frozen.
+- The engine's routed database has not been through the scan flush.
 
 ## Layout of the repository
 
