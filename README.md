@@ -20,7 +20,7 @@ an estimate. The design is not signed off.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -1.4 ps (6 endpoints, step command inputs), hold +6.4 ps at FF (setup not met) | `slice-route-5` |
-| Engine timing at 1.0 GHz, routed | setup and hold met | setup -97.5 ps in the scoreboard grant logic, hold -0.96 ps at FF without the ECO (flow figures, not met) | `engine-route-2` |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -97.5 ps in the scoreboard grant logic (1,247 endpoints), hold -0.96 ps at FF without the ECO (not met) | `engine-route-2` |
 | Timing flat across both levels, four contexts | met | setup -100.4 ps at SS, hold -16.2 ps at FF (not met); not yet rerun on the revised levels | `make flat-timing` on `engine-route-1`, `slice-route-3` |
 | Slice budgets revised once | revised and tabulated | revised from the first flat run; the table's after half waits for the next flat run | `doc/budgets.rst` |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
@@ -28,14 +28,14 @@ an estimate. The design is not signed off.
 | SLVT share of cells | at most 35% | 0.79% (1,774 SLVT cells at the top, none in the slice) | `make target-slvt` on `engine-route-1`, `slice-route-3` |
 | Slice utilization | 56% | 57.1% routed (0.1 point outside the 1% band) | `slice-route-5` |
 | Channels and strips | at most 10 um | 2.16 um channels, 7.83 and 5.40 um strips | `engine-route-2` floorplan |
-| Static IR drop, slice share | at most 0.6% | within the share (sign-off `ir` passes) | `slice-route-5` |
-| Static IR drop, engine share | at most 1.4% | VSS 3.61% (not met); 0.30% estimated with the strip rows cut | `engine-route-1` |
-| Static IR drop, summed per rail | at most 2% | VSS 3.95%, VDD 0.66% (not met) | `signoff-1` |
-| Cells as placed | about 113,000 | 4 x 41,207 + 60,473 = 225,301 routed (not met) | `slice-route-3`, `engine-route-1` |
+| Static IR drop, slice share | at most 0.6% | 0.36% on VSS, 0.34% on VDD | `slice-route-5` |
+| Static IR drop, engine share | at most 1.4% | 0.61% on VSS, 0.58% on VDD | `engine-route-2` |
+| Static IR drop, summed per rail | at most 2% | VSS 0.97%, VDD 0.93% | `make target-ir` on `slice-route-5`, `engine-route-2` |
+| Cells as placed | about 113,000 | 187,221 at both levels by sign-off's count (not met) | `signoff-2` |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains on the routed slice; engine 12 chains, 34,643 flops (placed netlist) | `make scan-flush-slice` on `slice-route-5`, `make scan-flush-engine` |
+| Scan chains shift whole | every chain | slice 2 chains, engine 12 chains (longest 3,240), both routed | `make scan-flush-slice scan-flush-engine` on `slice-route-5`, `engine-route-2` |
 | No unknown control output after reset | none | none of 11 | `make xcheck` |
 
 ## Status
@@ -60,19 +60,17 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   its incremental route stopped on DRT-1231 in `engine-route-2`; it now falls
   back to a full route, which has not run. The slices' registers sit 24 to
   27 ps after the spine's mean arrival at FF.
-- The engine's routing shorts, drop, DRC and the mirrored slices' GDS are
-  fixed in the flow (strip rows cut short of the slices, taps 20 um apart,
-  the GDS rule fails on a missing LEF); their sign-off on `engine-route-2` is
-  not yet recorded.
-- Flat timing and the after half of the budget table wait for the engine's
-  next sign-off run. The summed drop is 3.95% on VSS from the first run. The
+- The engine's second sign-off (run record "Second sign-off of both
+  levels") passed DRC, routing, drop and the macros; LVS finds 2,308 n-wells
+  without a tap inside the mirrored `u_slice2`, cause not yet found.
+- Flat timing and the after half of the budget table on these runs are in
+  the run record if they finished; the summed drop is 0.97% on VSS. The
   engine's drop analysis gives the slices no current; with each slice's
   29 mW through the top grid, an estimate gave 1.07% on VDD and 0.91% on VSS.
 - The engine is about twice the planned cell count (run record "Cell
   counts and the slot count").
 - Three slice mutants survive by construction: each inverts one product bit
   in every multiply, and every legal result sums eight contributions.
-- The engine's routed database has not been through the scan flush.
 
 ## Layout of the repository
 
