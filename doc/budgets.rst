@@ -299,3 +299,20 @@ holds these inputs itself. The reset's maximum doubles, because the spine's
 reset distribution is buffered across the north strip to the far slices.
 The step command keeps 75 ps inside the slice for its port buffer and the
 command register's setup.
+
+Flat run on the revised budgets
+-------------------------------
+
+The tables below are the "after" half, from flat timing of run
+``engine-route-2`` (routed without its ECO) with ``slice-route-5``, each
+level's netlist and SPEF from its sign-off run. Flat timing gave setup
+-97.5 ps at SS (the spine's scoreboard grant logic) and hold -8.1 ps at FF in
+functional mode, and -9.6 ps of hold at FF in scan shift mode. 6,211 port
+timings lie outside the revised budgets, by 90.7 ps at worst. The largest
+misses are in the west slice: the reset (470.7 ps against 380),
+``south_in_valid`` (756.4 ps against 700) and the step command (938.1 ps
+against 895). The engine was not closed in this run, so these are the
+engine's misses against the slice's contract, which stands.
+
+.. include:: budget_table_after.rst
+

@@ -21,8 +21,8 @@ an estimate. The design is not signed off.
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -1.4 ps (6 endpoints, step command inputs), hold +6.4 ps at FF (setup not met) | `slice-route-5` |
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -97.5 ps in the scoreboard grant logic (1,247 endpoints), hold -0.96 ps at FF without the ECO (not met) | `engine-route-2` |
-| Timing flat across both levels, four contexts | met | setup -100.4 ps at SS, hold -16.2 ps at FF (not met); not yet rerun on the revised levels | `make flat-timing` on `engine-route-1`, `slice-route-3` |
-| Slice budgets revised once | revised and tabulated | revised from the first flat run; the table's after half waits for the next flat run | `doc/budgets.rst` |
+| Timing flat across both levels, four contexts | met | setup -97.5 ps at SS, hold -8.1 ps at FF, shift hold -9.6 ps (not met) | `make flat-timing` on `engine-route-2`, `slice-route-5` |
+| Slice budgets revised once | revised and tabulated | revised and tabulated before and after; 6,211 port timings outside the revised budgets, worst -90.7 ps (not met) | `doc/budgets.rst` |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | SLVT share of cells | at most 35% | 0.79% (1,774 SLVT cells at the top, none in the slice) | `make target-slvt` on `engine-route-1`, `slice-route-3` |
@@ -63,10 +63,12 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
 - The engine's second sign-off (run record "Second sign-off of both
   levels") passed DRC, routing, drop and the macros; LVS finds 2,308 n-wells
   without a tap inside the mirrored `u_slice2`, cause not yet found.
-- Flat timing and the after half of the budget table on these runs are in
-  the run record if they finished; the summed drop is 0.97% on VSS. The
-  engine's drop analysis gives the slices no current; with each slice's
-  29 mW through the top grid, an estimate gave 1.07% on VDD and 0.91% on VSS.
+- Flat timing misses setup by 97.5 ps and hold by 8.1 ps (9.6 ps in shift),
+  and the engine misses the revised slice budgets by up to 90.7 ps (reset,
+  `south_in_valid` and the step command into the west slice). The summed drop
+  is 0.97% on VSS. The engine's drop analysis gives the slices no current;
+  with each slice's 29 mW through the top grid, an estimate gave 1.07% on
+  VDD and 0.91% on VSS.
 - The engine is about twice the planned cell count (run record "Cell
   counts and the slot count").
 - Three slice mutants survive by construction: each inverts one product bit
