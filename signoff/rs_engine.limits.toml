@@ -77,3 +77,7 @@ max = 40
 [[goal]]
 figure = "bench_degraded_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 83000
