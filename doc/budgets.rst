@@ -316,3 +316,18 @@ engine's misses against the slice's contract, which stands.
 
 .. include:: budget_table_after.rst
 
+
+The same data input arrives at -5.8 ps in every context, yet its hold slack
+is -6.3 ps in ``u_slice1`` and +11.1 ps in ``u_slice2``. The engine's input
+delays are set against the register nearest the spine's mean arrival, which
+in ``engine-route-2`` was a register in ``u_slice2``, clocked through the east
+half of the trunk. ``u_slice1`` is clocked through the west half. Both halves
+were single buffers driving about 160 um of wire, and after routing the west
+half was 20.7 ps slower at FF to its branch buffer's output and a further
+10.3 ps slower through the slice's root buffer, which saw the longer wire's
+slower edge (flat timing, functional mode at FF, path from
+``south_in_data[260]`` to ``u_slice1/u_south_buffer.input_data[4]``). Only the
+clock port and the root buffer are common to the two paths, so none of this
+is credited back. The trunk is now repeated every 60 um at most and ends in a
+driver over each clock pin, so that its delay lies in buffers rather than in
+wire.

@@ -61,14 +61,17 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   back to a full route, which has not run. The slices' registers sit 24 to
   27 ps after the spine's mean arrival at FF.
 - The engine's second sign-off (run record "Second sign-off of both
-  levels") passed DRC, routing, drop and the macros; LVS finds 2,308 n-wells
-  without a tap inside the mirrored `u_slice2`, cause not yet found.
+  levels") passed DRC, routing, drop and the macros. Its LVS wells item
+  flags 2,308 n-wells, which are every n-well of the four slices (4 x 577),
+  mirrored or not, while the command leaves the slice's own taps out as not
+  checked inside. This stands as a `tool:` row in `signoff/pending`. The
+  slice's own run, which passes wells on the same slice GDS, stands in.
 - Flat timing misses setup by 97.5 ps and hold by 8.1 ps (9.6 ps in shift),
   and the engine misses the revised slice budgets by up to 90.7 ps (reset,
   `south_in_valid` and the step command into the west slice). The summed drop
-  is 0.97% on VSS. The engine's drop analysis gives the slices no current;
-  with each slice's 29 mW through the top grid, an estimate gave 1.07% on
-  VDD and 0.91% on VSS.
+  is 0.97% on VSS. The engine's drop analysis loads each slice with the
+  31.3 mW of its own run (about 179 mA through the slices' M6 pins in
+  `engine-route-2`'s current files).
 - The engine is about twice the planned cell count (run record "Cell
   counts and the slot count").
 - Three slice mutants survive by construction: each inverts one product bit
