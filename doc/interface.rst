@@ -283,6 +283,26 @@ at once. Up to eight queries can wait; ``north_query_ready`` is low while eight
 wait. When a read is cancelled its waiting queries are granted. Grants of
 waiting queries leave one a cycle, in no fixed order.
 
+When no other grant is waiting, ``north_grant_valid`` is high in the cycle
+given below, counted from the cycle in which the query is accepted or its line
+leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - From
+     - Grant in cycle
+   * - Tag not being read
+     - Query accepted (cycle 0)
+     - 3
+   * - Line left before the query is accepted
+     - Query accepted (cycle 0)
+     - 4
+   * - Line leaves in or after the cycle the query is accepted
+     - Line leaves on ``north_rd`` (cycle 0)
+     - 3
+
 A tag is reported done exactly once for each accepted command: a write when its
 last parity beat has left south, a read or degraded read in the cycle its last
 line leaves north, a cancel as described above, and a refused command at once.

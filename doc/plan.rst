@@ -274,3 +274,40 @@ the slot pick and the command register's reset behind it. Every later RTL
 change needs a reason from a report, a review finding or a failing test, and
 its commit names that reason.
 
+The first change after the freeze shortens the scoreboard's grant path. In
+engine-route-2 the worst setup path at SS (-97.5 ps with extracted wires) ran
+in 29 cells from the reply parser's pass head through the 64-way line look-up
+that the scoreboard borrows, the query's line test and the grant test into
+``grantable``. Even with ideal clocks its data arrived about 880 ps after the
+launch edge. The scoreboard now registers the looked-up line bits and the
+present and pending terms, and applies them one cycle later. It also registers
+the pop and the cancel before comparing them with the waiting queries, so every
+input of ``grantable`` comes from a register. The look-up row is selected by
+two decoders with ``share_request`` on their enables, in place of a multiplexer
+ahead of one decoder. A query on a line that has already left, and a query
+whose line leaves later, are now granted one cycle later (the interface gives
+the cycles). The degraded-read latency and the page cycles do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed, SS, slice-route-5 views
+     - engine-route-2
+     - After the change
+   * - Worst slack into ``grantable``
+     - 1.0 ps
+     - 369.8 ps
+   * - Worst slack into the registered look-up (``check_lines``)
+     - (none)
+     - 141.2 ps
+   * - Worst slack into ``stage_ok``
+     - 8.3 ps
+     - 4.2 ps
+   * - Synthesized cells at the top
+     - 48,814
+     - 49,683
+
+``stage_ok`` ends the pass head's own healthy check through the same look-up
+and was -41.7 ps in engine-route-2. It is not changed here and is now the
+longest path through the look-up.
+

@@ -494,6 +494,8 @@ module rs_reply_parser #(
   // command wires. The scoreboard borrows the line look-up for a new query
   // on a tag being read, and the head waits for that cycle.
   wire [63:0] head_tag_select;
+  wire [63:0] row_head_select;
+  wire [63:0] row_share_select;
   wire [63:0] row_tag_select;
   reg  [31:0] head_line_select;
   reg  [31:0] stage_line_select;
@@ -514,11 +516,23 @@ module rs_reply_parser #(
     .select (head_tag_select)
   );
 
-  rs_one_hot u_row_decode (
-    .enable (1'b1),
-    .index  (share_request ? share_tag : pass_head_tag),
-    .select (row_tag_select)
+  // Select the row of the head or of the scoreboard's query
+  // Each tag has its own decoder with share_request on the enable, so that
+  // share_request drives eight decode gates and no multiplexer sits ahead of
+  // the 64-way select.
+  rs_one_hot u_row_head_decode (
+    .enable (~share_request),
+    .index  (pass_head_tag),
+    .select (row_head_select)
   );
+
+  rs_one_hot u_row_share_decode (
+    .enable (share_request),
+    .index  (share_tag),
+    .select (row_share_select)
+  );
+
+  assign row_tag_select = row_head_select | row_share_select;
 
   always @* begin
     for (i = 0; i < 32; i = i + 1) begin

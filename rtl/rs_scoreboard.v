@@ -66,7 +66,6 @@ module rs_scoreboard (
   reg [4:0]  new_query_line;
   reg [31:0] new_line_select;
   reg        new_reading;
-  reg        new_taken;
   wire       new_grant;
 
   always @(posedge clk) begin
@@ -79,8 +78,7 @@ module rs_scoreboard (
 
   // Look up the tag's read state as the query is taken
   // A read still in the command buffer counts as being read. A read cancelled
-  // in that cycle does not, because its release does not reach an entry
-  // written at the same edge.
+  // in that cycle does not, so that its query is granted at once.
   // Lines of a read still in the buffer are those of the tag's last read, so
   // they are not looked at.
   reg new_pending;
@@ -102,20 +100,72 @@ module rs_scoreboard (
   assign new_tag = new_query_tag;
   assign new_line = new_query_line;
 
-  // Granted at once if the tag is not being read or the line has already left
+  // Granted at once if the tag is not being read
   assign share_request = new_valid & new_reading;
   assign share_tag = new_query_tag;
 
-  always @* begin
-    new_taken = |(shared_lines & new_line_select);
+  assign new_grant = new_valid & ~new_reading;
+
+  // Check the borrowed line look-up in the next cycle
+  // The look-up, the line test and the present and pending terms are
+  // registered as they stand in the look-up cycle and applied one edge later,
+  // so that the 64-way line select ends at a register and not at grantable.
+  // An entry released in the look-up cycle can be picked in the check cycle,
+  // and the pick then clears the late mark.
+  reg        check_valid;
+  reg [7:0]  check_entry;
+  reg [31:0] check_lines;
+  reg        check_open;
+  wire       check_grant;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= share_request;
+    end
   end
 
-  assign new_grant = new_valid & (~new_reading | (new_taken & ~new_present & ~new_pending));
+  always @(posedge clk) begin
+    check_entry <= new_entry;
+    check_lines <= shared_lines & new_line_select;
+    check_open <= ~new_present & ~new_pending;
+  end
 
-  // Release entries whose line leaves now or whose read is cancelled
+  assign check_grant = check_valid & check_open & (|check_lines);
+
+  // Register the pop and the cancel
+  // Both release one cycle late, so that north_rd_ready and the command decode
+  // stay off grantable. An entry stays valid until it is picked, so the late
+  // release still finds it. An entry written at the edge that ends the pop or
+  // cancel is released too, which is right because its line has left or its
+  // read is gone. A query of a later read of the tag comes after that edge.
+  reg        left_valid;
+  reg [5:0]  left_tag;
+  reg [4:0]  left_line;
+  reg        cancelled_valid;
+  reg [5:0]  cancelled_tag;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      left_valid <= 1'b0;
+      cancelled_valid <= 1'b0;
+    end else begin
+      left_valid <= pop;
+      cancelled_valid <= cancel_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    left_tag <= pop_tag;
+    left_line <= pop_line;
+    cancelled_tag <= cancel_tag;
+  end
+
+  // Release entries whose line left or whose read was cancelled
   always @* begin
     for (i = 0; i < 8; i = i + 1) begin
-      released[i] = valid[i] & ((pop & (query_tag[6*i +: 6] == pop_tag) & (query_line[5*i +: 5] == pop_line)) | (cancel_valid & (query_tag[6*i +: 6] == cancel_tag)));
+      released[i] = valid[i] & ((left_valid & (query_tag[6*i +: 6] == left_tag) & (query_line[5*i +: 5] == left_line)) | (cancelled_valid & (query_tag[6*i +: 6] == cancelled_tag)));
     end
   end
 
@@ -150,7 +200,7 @@ module rs_scoreboard (
       north_grant_valid <= 1'b0;
     end else begin
       valid <= valid_next;
-      grantable <= (grantable | released | (new_grant ? new_entry : 8'd0)) & valid & ~pick;
+      grantable <= (grantable | released | (new_grant ? new_entry : 8'd0) | (check_grant ? check_entry : 8'd0)) & valid & ~pick;
       north_query_ready <= ~(&valid_next);
       north_grant_valid <= |candidates;
     end
