@@ -32,3 +32,5 @@ slice-route-4/global-route,6_global_route,-0.0092,-0.0416,0.0151,0,,,44264
 slice-route-4/eco,6_final,-0.0102,,0.0248,0,107,,
 slice-route-5/global-route,6_global_route,-0.0094,-0.0938,0.0083,0,,8352,44787
 slice-route-5/signoff,6_final,-0.0014,-0.0025,0.0064,0,0,8352,44790
+engine-route-2/global-route,6_global_route,-0.0353,-0.7836,0.0031,0,,68623,
+engine-route-2/signoff,6_final,-0.0975,,-0.0010,0,0,68623,60646

@@ -24,3 +24,13 @@ scan-flush-engine: $(SCAN_SLICE_DB) $(SCAN_ENGINE_DB)
 # Leave reset from unknown registers with no unknown control output
 xcheck:
 	XCHECK_BUILD=$(CHECKS_BUILD)/xcheck $(CHECKS_ROOT)/tests/xcheck/xcheck.sh
+
+# Count each level's cells by kind at every stage, to see what each adds
+.PHONY: cell-growth
+cell-growth:
+	python3 $(CHECKS_ROOT)/flow/checks/cell_growth.py \
+	  placed=$(CHECKS_ROOT)/build/rs_slice/5_place.odb tree=$(CHECKS_ROOT)/build/rs_slice/6_cts.odb \
+	  routed=$(CHECKS_ROOT)/build/rs_slice/6_route.odb eco=$(CHECKS_ROOT)/build/rs_slice/6_eco.odb
+	python3 $(CHECKS_ROOT)/flow/checks/cell_growth.py \
+	  placed=$(CHECKS_ROOT)/build/rs_engine/5_place.odb tree=$(CHECKS_ROOT)/build/rs_engine/6_cts.odb \
+	  routed=$(CHECKS_ROOT)/build/rs_engine/6_route.odb eco=$(CHECKS_ROOT)/build/rs_engine/6_eco.odb
