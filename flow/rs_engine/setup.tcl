@@ -3,6 +3,7 @@
 set build $::env(ENGINE_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(SLICE_VIEWS)
+set wire_rc [file normalize [file dirname [info script]]/../wire_rc.tcl]
 file mkdir $build
 
 # Read the technology, the cells and the slice abstract
@@ -57,7 +58,7 @@ proc read_corner_libraries {} {
 # After the tree, the clocks are propagated before the SDC is read, so that
 # its port delays are set against the registers' mean arrival.
 proc load_stage_corners {odb {tree 0}} {
-  global platform
+  global platform wire_rc
   puts "stage: reading $odb at SS and FF"
   read_db $odb
   read_corner_libraries
@@ -69,16 +70,18 @@ proc load_stage_corners {odb {tree 0}} {
   if {$tree} {
     set_wire_rc -clock -layer M5
   }
+  source $wire_rc
 }
 
 # Open the previous stage's database with timing
 proc load_stage {odb} {
-  global platform
+  global platform wire_rc
   puts "stage: reading $odb"
   read_db $odb
   read_libraries
   read_sdc $::env(ENGINE_SDC)
   source $platform/setRC.tcl
+  source $wire_rc
 }
 
 # Same cell set as synthesis, without the flops that have no scan twin
