@@ -23,6 +23,7 @@
   "rtl/rs_ring_node.v",
   "rtl/rs_scoreboard.v",
   "rtl/rs_slice.v",
+  "rtl/rs_slice_reset.v",
   "rtl/rs_slice_lanes.v",
   "rtl/rs_slot_table.v",
   "rtl/rs_south_buffer.v",

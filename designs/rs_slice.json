@@ -43,6 +43,7 @@
    "rtl/rs_ring_bridge.v",
    "rtl/rs_ring_node.v",
    "rtl/rs_scoreboard.v",
+   "rtl/rs_slice_reset.v",
    "rtl/rs_slot_table.v",
    "rtl/rs_south_output.v",
    "rtl/rs_spine.v",

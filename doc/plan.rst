@@ -274,3 +274,21 @@ the slot pick and the command register's reset behind it. Every later RTL
 change needs a reason from a report, a review finding or a failing test, and
 its commit names that reason.
 
+The changes after the freeze are listed below with the report that called for
+each.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - One slice reset register for each slice (``rs_slice_reset``, four
+       instances in the spine, in place of one register shared by all four).
+       Each copy is placed by its slice's reset pin. The module is kept as a
+       block of its own, because synthesis merges equal registers within one
+       module. The release edge of every slice and every reset length are
+       unchanged.
+     - Flat timing of ``engine-route-2`` with ``slice-route-5``: the shared
+       reset reached ``u_slice0`` at 470.7 ps and ``u_slice3`` at 409.9 ps
+       against the slice's budget of 380 ps.
+

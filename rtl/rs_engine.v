@@ -49,7 +49,7 @@ module rs_engine (
   output wire [15:0]   ring_out_data
 );
 
-  wire       slice_reset;
+  wire [3:0] slice_reset;
   wire       cmd_step;
   wire       cmd_src;
   wire [2:0] cmd_entry;
@@ -125,7 +125,7 @@ module rs_engine (
   // Slice 0, west end
   rs_slice u_slice0 (
     .clk            (clk),
-    .reset          (slice_reset),
+    .reset          (slice_reset[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[1:0]),
@@ -154,7 +154,7 @@ module rs_engine (
   // Slice 1, west of the spine
   rs_slice u_slice1 (
     .clk            (clk),
-    .reset          (slice_reset),
+    .reset          (slice_reset[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:2]),
@@ -183,7 +183,7 @@ module rs_engine (
   // Slice 2, east of the spine
   rs_slice u_slice2 (
     .clk            (clk),
-    .reset          (slice_reset),
+    .reset          (slice_reset[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[5:4]),
@@ -212,7 +212,7 @@ module rs_engine (
   // Slice 3, east end
   rs_slice u_slice3 (
     .clk            (clk),
-    .reset          (slice_reset),
+    .reset          (slice_reset[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:6]),

@@ -11,7 +11,7 @@ module rs_spine #(
   input  wire         test_mode,
   input  wire [3:0]   scan_in,
   output wire [3:0]   scan_out,
-  output wire         slice_reset,
+  output wire [3:0]   slice_reset,
   input  wire         north_cmd_valid,
   output wire         north_cmd_ready,
   input  wire [95:0]  north_cmd_data,
@@ -76,7 +76,6 @@ module rs_spine #(
   wire ring_reset_core;
   reg  reset_delay;
   reg  reset_register;
-  reg  slice_reset_register;
   wire reset;
 
   rs_reset u_reset (
@@ -106,11 +105,35 @@ module rs_spine #(
   // A reply beat on the pins at the sixth edge is still in reset for the
   // spine, which qualifies it with south_link_ready, so the slices must not
   // write it into their buffers either.
-  always @(posedge clk) begin
-    slice_reset_register <= reset;
-  end
+  // Each slice has a register of its own, placed by its reset pin, so that
+  // no reset wire crosses the north strip after the last register.
+  rs_slice_reset u_slice_reset0 (
+    .clk         (clk),
+    .reset       (reset),
+    .hold        (core_hold),
+    .slice_reset (slice_reset[0])
+  );
 
-  assign slice_reset = slice_reset_register | core_hold;
+  rs_slice_reset u_slice_reset1 (
+    .clk         (clk),
+    .reset       (reset),
+    .hold        (core_hold),
+    .slice_reset (slice_reset[1])
+  );
+
+  rs_slice_reset u_slice_reset2 (
+    .clk         (clk),
+    .reset       (reset),
+    .hold        (core_hold),
+    .slice_reset (slice_reset[2])
+  );
+
+  rs_slice_reset u_slice_reset3 (
+    .clk         (clk),
+    .reset       (reset),
+    .hold        (core_hold),
+    .slice_reset (slice_reset[3])
+  );
 
   // Port valids and readies
   // Each is cleared as soon as rst_n falls, through the synchronizer's

@@ -53,6 +53,9 @@ puts "place: $added more port buffers where synthesis left a buffer"
 # Spread the spine in its own rows and the buffers in the strips
 place_fenced $spine -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 
+# Buffer the nets from the spine by each slice pin
+source [file dirname [info script]]/port_buffers.tcl
+
 # Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -67,6 +70,9 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 optimize_mirroring
+
+# Release the slice nets, so that later stages may repair hold on them
+unset_dont_touch [get_nets $slice_nets]
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement
