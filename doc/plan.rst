@@ -311,3 +311,21 @@ the cycles). The degraded-read latency and the page cycles do not change.
 and was -41.7 ps in engine-route-2. It is not changed here and is now the
 longest path through the look-up.
 
+The other changes after the freeze are listed below with the report that
+called for each.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - One slice reset register for each slice (``rs_slice_reset``, four
+       instances in the spine, in place of one register shared by all four).
+       Each copy is placed by its slice's reset pin. The module is kept as a
+       block of its own, because synthesis merges equal registers within one
+       module. The release edge of every slice and every reset length are
+       unchanged.
+     - Flat timing of ``engine-route-2`` with ``slice-route-5``: the shared
+       reset reached ``u_slice0`` at 470.7 ps and ``u_slice3`` at 409.9 ps
+       against the slice's budget of 380 ps.
+
