@@ -84,7 +84,7 @@ engine-synth: $(ENGINE_BUILD)/1_synth.v
 
 # Own stages, each from the previous database
 # Every stage reads the set-up script, the SDC and the slice views.
-ENGINE_COMMON := $(ENGINE_FLOW)/setup.tcl $(ENGINE_SDC) $(SLICE_VIEW_FILE) \
+ENGINE_COMMON := $(ENGINE_FLOW)/setup.tcl $(ENGINE_ROOT)/flow/wire_rc.tcl $(ENGINE_SDC) $(SLICE_VIEW_FILE) \
   $(SLICE_VIEWS)/rs_slice.lef $(SLICE_VIEWS)/rs_slice_ss.lib $(SLICE_VIEWS)/rs_slice_ff.lib
 ENGINE_SETTINGS_COMMON := $(ENGINE_SLICE_STAGE)
 
