@@ -311,3 +311,70 @@ the cycles). The degraded-read latency and the page cycles do not change.
 and was -41.7 ps in engine-route-2. It is not changed here and is now the
 longest path through the look-up.
 
+The second change takes the healthy check's tests off ``stage_ok``. In
+engine-route-2 the pass head's healthy check into ``stage_ok`` was -41.7 ps with
+extracted wires, and after the scoreboard change it kept only 4.2 ps at
+placement (942 ps after the launch edge, through the tag decoder, the 64-way
+row select and the line test). The routed engine loses 60 ps to 100 ps against
+placement on such paths, so they need at least 100 ps at placement. The reply
+parser now loads the looked-up tag state, generation and row (``stage_read``,
+``stage_tag_generation``, ``stage_row``) into the stage with the beat, together
+with a bit that marks the same tag and line as the beat ahead of it, and makes
+the generation and line tests in the stage. The stage's issue and drop also wait
+for the array lane's rows in the same cycle, and those arrive far later than the
+tests, which come from registers. A beat is issued or dropped in the same cycle
+as before, so the interface and the bench figures do not change.
+
+Two smaller paths are changed with it. The slot table counted the last word of
+a reply in the release that stops a slot from taking its entry, which put the
+array lane's step issue on every ``word_missing`` input (-6.8 ps at placement).
+A word is issued only to a slot that holds its entry already, so that term is
+left out. The reply parser wrote the pass lane's tags (``pass_tags``) under an
+enable that included the reply's arrival, so ``south_in_valid`` reached 48
+flops, and one placement of this change came out 6.9 ps short on them. The
+array head never holds the entry that a reply arrives into, so the tags are now
+written without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed, SS, slice-route-5 views
+     - After the scoreboard change
+     - After this change
+   * - Look-up into ``stage_ok`` (from ``pass_head``)
+     - 4.2 ps
+     - 532.6 ps
+   * - Look-up into the stage's registers (from ``pass_head``)
+     - (none)
+     - 139.8 ps
+   * - Look-up into ``check_lines`` (from ``pass_head``)
+     - 141.2 ps
+     - 139.2 ps
+   * - Query's row select into ``check_lines`` (from ``new_reading``)
+     - 178.1 ps
+     - 67.9 ps
+   * - Array lane into ``word_missing``
+     - -6.8 ps
+     - (no path)
+   * - Worst slack into ``word_missing`` (from ``u_command``)
+     - 17.9 ps
+     - -1.4 ps
+   * - Array lane into ``stage_ok``, into ``pass_head``
+     - 18.7 ps, 5.1 ps
+     - 69.2 ps, 8.7 ps
+   * - Worst slack, total negative slack
+     - -6.8 ps, -122.9 ps
+     - -5.8 ps, -17.0 ps
+   * - Synthesized cells at the top
+     - 49,683
+     - 48,761
+
+The look-up's own row select is not changed and still limits the paths through
+it. Its slack moved between 68 ps and 188 ps over three placements of nearly
+the same RTL, because placement repairs only failing paths and leaves the
+select in small cells. With the query's row select 67.9 ps into ``check_lines``
+and ``stage_row``, these paths stay below the 100 ps that routing needs. A
+select decoded from the entry that becomes the head, one cycle ahead, would
+remove the decoder from them. The worst paths now end at the write sequencer's
+``head_page`` (-5.8 ps, from ``store_request``) and at ``word_missing`` from
+the command's slot allocation (-1.4 ps), neither of which this change touches.

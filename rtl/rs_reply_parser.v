@@ -130,9 +130,20 @@ module rs_reply_parser #(
         pass_wanted[i] <= 1'b0;
       end else if (want_pass & (array_pointer == i[2:0])) begin
         pass_wanted[i] <= ~(cancel_valid & (cancel_tag == want_tag));
-        pass_tags[6*i +: 6] <= want_tag;
       end else if (cancel_valid & (cancel_tag == pass_tags[6*i +: 6])) begin
         pass_wanted[i] <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the arrival out of the tag writes
+  // The array head never holds the entry at the write pointer while a reply
+  // can arrive, so the two writes cannot meet. Leaving arrive out takes
+  // south_in_valid off 48 flops, whose enables were 6.9 ps short at placement.
+  always @(posedge clk) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      if (want_pass & (array_pointer == i[2:0])) begin
+        pass_tags[6*i +: 6] <= want_tag;
       end
     end
   end
@@ -492,17 +503,25 @@ module rs_reply_parser #(
   // A healthy beat is checked at the head and issued from the stage in the
   // next cycle, so that the look-up of the 2048 line bits stays off the step
   // command wires. The scoreboard borrows the line look-up for a new query
-  // on a tag being read, and the head waits for that cycle.
+  // on a tag being read, and the head waits for that cycle. The looked-up
+  // tag state, generation and row go into the stage with the beat and are
+  // tested there, because the tests after the 64-way selects left stage_ok
+  // with 4 ps at placement.
   wire [63:0] head_tag_select;
   wire [63:0] row_head_select;
   wire [63:0] row_share_select;
   wire [63:0] row_tag_select;
-  reg  [31:0] head_line_select;
-  reg  [31:0] stage_line_select;
 
   reg         stage_valid;
   reg         stage_ok;
   reg         stage_counted;
+  reg         stage_read;
+  reg  [3:0]  stage_tag_generation;
+  reg  [3:0]  stage_generation;
+  reg  [31:0] stage_row;
+  reg         stage_repeat;
+  wire        stage_refused;
+  wire        stage_good;
   reg  [5:0]  stage_tag;
   reg  [4:0]  stage_line;
   reg  [2:0]  stage_entry;
@@ -534,13 +553,6 @@ module rs_reply_parser #(
 
   assign row_tag_select = row_head_select | row_share_select;
 
-  always @* begin
-    for (i = 0; i < 32; i = i + 1) begin
-      head_line_select[i] = pass_data & (pass_head_line == i[4:0]);
-      stage_line_select[i] = stage_valid & stage_ok & (stage_tag == pass_head_tag) & (stage_line == i[4:0]);
-    end
-  end
-
   reg        tag_is_read;
   reg [3:0]  tag_gen;
   reg [31:0] tag_taken;
@@ -556,12 +568,19 @@ module rs_reply_parser #(
     end
   end
 
-  wire [31:0] healthy_taken;
-  wire        healthy_ok;
+  wire healthy_ok;
+  wire healthy_repeat;
 
   assign shared_lines = tag_taken;
-  assign healthy_taken = tag_taken | stage_line_select;
-  assign healthy_ok = pass_kind_ok & tag_is_read & (tag_gen == pass_generation) & pass_data & ~(|(healthy_taken & head_line_select)) & ~(cancel_valid & (cancel_tag == pass_head_tag));
+  assign healthy_ok = pass_kind_ok & pass_data & ~(cancel_valid & (cancel_tag == pass_head_tag));
+
+  // Same line as the beat in the stage, which leaves before the head
+  assign healthy_repeat = stage_valid & stage_good & (stage_tag == pass_head_tag) & (stage_line == pass_head_line);
+
+  // Tag and line tests on the stage's own look-up
+  // Only a healthy beat carries a look-up.
+  assign stage_refused = stage_counted & (~stage_read | (stage_tag_generation != stage_generation) | stage_row[stage_line] | stage_repeat);
+  assign stage_good = stage_ok & ~stage_refused;
 
   // Degraded reply at the pass head
   wire        pass_ready;
@@ -593,8 +612,8 @@ module rs_reply_parser #(
   // rows enter the north queue ahead of every pass beat issued after them.
   // A stage drop waits one cycle when the array lane drops in the same cycle,
   // so that the dropped-beat pulse counts one beat a cycle.
-  assign stage_issue = stage_valid & stage_ok & north_room[0] & ~rows_load;
-  assign stage_drop = stage_valid & ~stage_ok & ~(stage_counted & degraded_drop);
+  assign stage_issue = stage_valid & stage_good & north_room[0] & ~rows_load;
+  assign stage_drop = stage_valid & ~stage_good & ~(stage_counted & degraded_drop);
   assign stage_free = ~stage_valid | stage_issue | stage_drop;
 
   always @(posedge clk) begin
@@ -611,6 +630,11 @@ module rs_reply_parser #(
     if (healthy_move) begin
       stage_ok <= healthy_ok;
       stage_counted <= 1'b1;
+      stage_read <= tag_is_read;
+      stage_tag_generation <= tag_gen;
+      stage_generation <= pass_generation;
+      stage_row <= tag_taken;
+      stage_repeat <= healthy_repeat;
       stage_tag <= pass_head_tag;
       stage_line <= pass_head_line;
       stage_entry <= pass_pointer;

@@ -76,13 +76,15 @@ module rs_slot_table #(
       wire [3:0]  word_beat_select;
       wire [3:0]  words_next;
       wire        release_slot;
+      wire        release_other;
       wire [4:0]  entry_select;
 
       assign alloc = alloc_valid & (alloc_kind != KIND_READ) & (alloc_slot == INDEX);
       assign word = word_valid & (word_slot == INDEX);
       assign word_beat_select = 4'd1 << word_beat;
       assign words_next = words | (word_complete ? word_beat_select : 4'd0);
-      assign release_slot = (word & (words_next == 4'hF)) | (write_done_valid & (write_done_slot == INDEX)) | (cancel_valid & (cancel_slot == INDEX));
+      assign release_other = (write_done_valid & (write_done_slot == INDEX)) | (cancel_valid & (cancel_slot == INDEX));
+      assign release_slot = (word & (words_next == 4'hF)) | release_other;
 
       // Coefficient entry of the slot: 0 for a write, the pattern's otherwise
       assign entry_select = (state == DEGRADED) ? (5'd2 << slot_pattern) : 5'd1;
@@ -110,7 +112,12 @@ module rs_slot_table #(
       end
 
       // Hold the coefficient entry once it is valid
-      assign hold_start = (state != FREE) & ~entry_held & (|(entry_select & entry_valid)) & ~(reset | alloc | release_slot);
+      // The last word of a reply cannot release a slot that is taking its
+      // entry, because the reply parser issues a word only to a ready slot,
+      // which holds its entry already. The word term is left out of the
+      // release here, so that the late step issue stays off the word_missing
+      // inputs.
+      assign hold_start = (state != FREE) & ~entry_held & (|(entry_select & entry_valid)) & ~(reset | alloc | release_other);
       assign survivors = pattern_survivors[10*slot_pattern +: 10];
 
       // Copy the targets of the slot's pattern
