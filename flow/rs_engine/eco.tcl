@@ -111,41 +111,56 @@ foreach inst $changed {
   }
 }
 
-# Find the nets of the cells beside them
-# The detailed router stopped with DRT-1231 (a pin without an access point)
-# on a kept net of a flop 0.2 um from a new buffer, when it ripped that net up
-# to repair a violation. The nets of every cell within 0.3 um in the same row
-# are routed again as well.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend row_cells [$box yMin] [list $inst [$box xMin] [$box xMax]]
-  }
+# Find the kept nets that meet a pin on a gcell line
+# The detailed router splits its wires where its workers' boxes meet, on
+# gcell lines. A kept wire that ends on one of its own pins at such a line
+# puts the pin into the worker beyond it, and when all of the pin's access
+# points lie on the near side the router stops with DRT-1231 (a pin without
+# an access point). Its first pass over the whole engine, with boxes of 7
+# gcells, met such a line on a scan flop's SE strap, far from any change.
+# Those nets are routed again with the changed ones.
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] {
+  set on_line(x,$x) 1
 }
-set reach [expr {[$block getDefUnits] * 3 / 10}]
-set beside {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach entry [dict get $row_cells [$box yMin]] {
-    lassign $entry other left right
-    if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-        dict set beside [$net getName] $net
+foreach y [$grid getGridY] {
+  set on_line(y,$y) 1
+}
+set split {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    if {![info exists on_line(x,$x)] && ![info exists on_line(y,$y)]} continue
+    foreach pin $pins {
+      lassign $pin x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        dict set split [$net getName] $net
       }
     }
   }
 }
 
 # Take the wires off both sets of nets
-foreach net [concat [dict values $touched] [dict values $beside]] {
+foreach net [concat [dict values $touched] [dict values $split]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched, [dict size $beside] beside them"
+puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched,\
+  [dict size $split] kept nets split on a pin"
 
 # List a net's guides, each as its layer and box
 proc guide_boxes {net} {
@@ -201,22 +216,7 @@ dict for {name net} $touched {
 puts "eco: $bridged nets kept their guides and were bridged"
 
 # Route both sets of nets in detail
-# The router still stopped on DRT-1231 on the first engine built with this
-# stage, on a pin 0.3 um or more from any new cell. Every signal wire is then
-# taken off and the engine routed again on its guides, as in the slice's ECO.
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  if {![regexp {DRT-1231} $route_log]} { error $message }
-  puts "eco: no pin access in the incremental route, every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1
-}
+detailed_route -output_drc $reports/6_eco_drc.rpt -save_guide_updates -verbose 1
 check_antennas -report_file $reports/6_eco_antennas.rpt
 puts "eco: [drt::detailed_route_num_drvs] violations left"
 

@@ -53,6 +53,9 @@ puts "place: $added more port buffers where synthesis left a buffer"
 # Spread the spine in its own rows and the buffers in the strips
 place_fenced $spine -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 
+# Build the scan enable and test mode trees
+source [file dirname [info script]]/test_trees.tcl
+
 # Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
