@@ -56,6 +56,9 @@ place_fenced $spine -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 # Buffer the nets from the spine by each slice pin
 source [file dirname [info script]]/port_buffers.tcl
 
+# Build the scan enable and test mode trees
+source [file dirname [info script]]/test_trees.tcl
+
 # Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
