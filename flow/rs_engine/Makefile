@@ -107,7 +107,7 @@ $(ENGINE_BUILD)/scan.inputs: $(ENGINE_BUILD)/3_pdn.odb
 $(ENGINE_BUILD)/4_scan.odb: $(ENGINE_BUILD)/scan.inputs
 	$(call engine_stage,scan)
 
-ENGINE_INPUTS_place := $(ENGINE_BUILD)/4_scan.odb $(ENGINE_FLOW)/place.tcl $(ENGINE_FLOW)/port_buffers.tcl \
+ENGINE_INPUTS_place := $(ENGINE_BUILD)/4_scan.odb $(ENGINE_FLOW)/place.tcl $(ENGINE_FLOW)/port_buffers.tcl $(ENGINE_FLOW)/test_trees.tcl \
   $(ENGINE_COMMON)
 $(ENGINE_BUILD)/place.inputs: $(ENGINE_BUILD)/4_scan.odb
 $(ENGINE_BUILD)/5_place.odb: $(ENGINE_BUILD)/place.inputs
