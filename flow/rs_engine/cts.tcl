@@ -178,13 +178,31 @@ proc trunk_buffer {name master x y input_net} {
 }
 
 # Lay the slices' trunk
-# A root buffer beside the clock pin drives one buffer above each pair of
-# slices, midway between their clock pins, so that the near and far slice
-# of a side see equal wires.
+# The trunk runs in the north strip from a root buffer by the clock pin,
+# through repeaters at most 60 um apart, to a branch buffer midway between
+# each pair of slices, and on to a driver over each slice's clock pin.
+# Buffers carry most of its delay, so it scales across corners as the
+# spine's tree does, and a detour in routing moves it little. Unrepeated,
+# the west branch routed 34 ps slower than the east at FF (engine-route-2).
+set repeat_length [expr {60.0 * $dbu}]
+set trunk_master BUFx12f_ASAP7_75t_R
 set strip_y [expr {[[[$block findInst u_slice0] getBBox] yMax] + 2 * 270}]
 set clock_x [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_x [expr {([$clock_x xMin] + [$clock_x xMax]) / 2}]
-set trunk_root [trunk_buffer clock_trunk_root BUFx12f_ASAP7_75t_L $clock_x $strip_y $clock_net]
+set trunk_root [trunk_buffer clock_trunk_root $trunk_master $clock_x $strip_y $clock_net]
+
+# Repeat a trunk segment and end it in a buffer at to_x
+proc trunk_segment {name from_x to_x input_net} {
+  global repeat_length trunk_master strip_y
+  set count [expr {int(ceil(abs($to_x - $from_x) / $repeat_length))}]
+  set net $input_net
+  for {set index 1} {$index < $count} {incr index} {
+    set x [expr {round($from_x + ($to_x - $from_x) * $index / double($count))}]
+    set net [trunk_buffer ${name}_repeat$index $trunk_master $x $strip_y $net]
+  }
+  return [trunk_buffer $name $trunk_master $to_x $strip_y $net]
+}
+
 set pin_x {}
 foreach slice $slices {
   set box [[[$block findInst $slice] findITerm clk] getBBox]
@@ -192,11 +210,18 @@ foreach slice $slices {
 }
 set west_x [expr {([dict get $pin_x u_slice0] + [dict get $pin_x u_slice1]) / 2}]
 set east_x [expr {([dict get $pin_x u_slice2] + [dict get $pin_x u_slice3]) / 2}]
-set west_net [trunk_buffer clock_trunk_west BUFx12f_ASAP7_75t_L $west_x $strip_y $trunk_root]
-set east_net [trunk_buffer clock_trunk_east BUFx12f_ASAP7_75t_L $east_x $strip_y $trunk_root]
-foreach {slice net} [list u_slice0 $west_net u_slice1 $west_net u_slice2 $east_net u_slice3 $east_net] {
-  [[$block findInst $slice] findITerm clk] connect $net
+set west_net [trunk_segment clock_trunk_west $clock_x $west_x $trunk_root]
+set east_net [trunk_segment clock_trunk_east $clock_x $east_x $trunk_root]
+foreach {slice net branch_x} [list u_slice0 $west_net $west_x u_slice1 $west_net $west_x \
+    u_slice2 $east_net $east_x u_slice3 $east_net $east_x] {
+  set slice_net [trunk_segment clock_trunk_$slice $branch_x [dict get $pin_x $slice] $net]
+  [[$block findInst $slice] findITerm clk] connect $slice_net
 }
+set trunk_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} { incr trunk_buffers }
+}
+puts "cts: trunk of $trunk_buffers buffers, repeated every [expr {$repeat_length / $dbu}] um at most"
 detailed_placement
 
 # Time the clocks as built, with the SDC's port delays at the mean arrival
@@ -215,6 +240,12 @@ proc report_slice_arrivals {label} {
   set spine_ss [mean_clock_arrival clk ss]
   set spine_ff [mean_clock_arrival clk ff]
   puts "cts: $label spine mean arrival [format %.1f $spine_ss] ps at SS, [format %.1f $spine_ff] ps at FF"
+  lassign [::clock_arrival::measure clk] name pins means
+  foreach corner {ss ff} {
+    set times [lmap {pin corners} $pins {sta::time_sta_ui [dict get $corners $corner]}]
+    puts [format "cts: %s spine registers from %.1f to %.1f ps at %s" $label \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [string toupper $corner]]
+  }
   set worst 0.0
   foreach slice $slices {
     set pin_ss [slice_arrival $slice ss]
@@ -226,15 +257,6 @@ proc report_slice_arrivals {label} {
     set worst [expr {max($worst, abs($offset_ss), abs($offset_ff))}]
   }
   return $worst
-}
-proc mean_slice_offset {} {
-  global slices insertion_ss
-  set spine [mean_clock_arrival clk ss]
-  set total 0.0
-  foreach slice $slices {
-    set total [expr {$total + [slice_arrival $slice ss] + $insertion_ss - $spine}]
-  }
-  return [expr {$total / [llength $slices]}]
 }
 
 report_slice_arrivals "trunk"
@@ -264,38 +286,186 @@ proc delay_loads {name master iterms} {
   $inst setPlacementStatus PLACED
 }
 
-# Put the slices' registers at the spine's mean arrival
-# One buffer at a time goes into the trunk, ahead of both sides, while the
-# slices are early, or ahead of the spine's root while they are late. Buffers
-# keep the two paths alike across corners, so matching at SS holds at FF to
-# within the report below.
+# Put the slices' registers at the spine's mean arrival at SS
+# Buffers go ahead of the trunk's root while the slices are early, or ahead
+# of the spine's root while they are late, until the slices stand within
+# about half a buffer's delay. The slice's own tree keeps 0.72 of its SS
+# delay at FF (slice-route-6), more than buffers do, so the spine's side is
+# padded with SLVT buffers, which keep 0.67 (LVT 0.62), and the trunk is
+# built of RVT buffers, which keep 0.56. With LVT on both sides the slices
+# stood 18 ps later than the spine's mean at FF when matched at SS.
+proc mean_slice_offsets {} {
+  global slices insertion_ss insertion_ff
+  set spine_ss [mean_clock_arrival clk ss]
+  set spine_ff [mean_clock_arrival clk ff]
+  set total_ss 0.0
+  set total_ff 0.0
+  foreach slice $slices {
+    set total_ss [expr {$total_ss + [slice_arrival $slice ss] + $insertion_ss - $spine_ss}]
+    set total_ff [expr {$total_ff + [slice_arrival $slice ff] + $insertion_ff - $spine_ff}]
+  }
+  return [list [expr {$total_ss / [llength $slices]}] [expr {$total_ff / [llength $slices]}]]
+}
 set step 0
-set offset [mean_slice_offset]
-while {abs($offset) > 10.0 && $step < 20} {
-  incr step
-  if {$offset < 0} {
-    set loads [list [[$block findInst clock_trunk_west] findITerm A] [[$block findInst clock_trunk_east] findITerm A]]
-    delay_loads clock_trunk_delay$step BUFx4_ASAP7_75t_L $loads
-  } else {
-    set loads {}
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
-        lappend loads $iterm
+set pad_master BUFx12f_ASAP7_75t_SL
+
+# The clock port's loads that lead to the spine, not to the trunk
+proc spine_loads {} {
+  global clock_net
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc match_at_ss {} {
+  global step block pad_master
+  set offset [lindex [mean_slice_offsets] 0]
+  set pad_delay ""
+  while {abs($offset) > 10.0 && $step < 40} {
+    # Pad by as many buffers as the last step's delay says, less one
+    set count 1
+    if {$pad_delay ne ""} {
+      set count [expr {max(1, int(abs($offset) / $pad_delay) - 1)}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      incr step
+      if {$offset < 0} {
+        delay_loads clock_trunk_delay$step $pad_master [list [[$block findInst clock_trunk_root] findITerm A]]
+      } else {
+        delay_loads clock_spine_delay$step $pad_master [spine_loads]
       }
     }
-    delay_loads clock_spine_delay$step BUFx4_ASAP7_75t_L $loads
+    detailed_placement
+    estimate_parasitics -placement
+    set next [lindex [mean_slice_offsets] 0]
+    puts [format "cts: %d delay buffers move the slices from %+.1f to %+.1f ps at SS" $count $offset $next]
+    set pad_delay [expr {abs($offset - $next) / $count}]
+    if {abs($next) >= abs($offset)} {
+      puts "cts: stopping, the last buffers overshot"
+      break
+    }
+    set offset $next
   }
-  detailed_placement
+}
+match_at_ss
+
+# Trim the difference between the corners
+# Where the slices still stand later at FF than at SS, the trunk's repeaters
+# are swapped to a slower RVT size in west and east pairs, and where they
+# stand earlier, the spine's padding to RVT. SS is matched again after each
+# swap.
+set trunk_pairs {}
+for {set index 1} {[$block findInst clock_trunk_west_repeat$index] ne "NULL"} {incr index} {
+  lappend trunk_pairs [list clock_trunk_west_repeat$index clock_trunk_east_repeat$index]
+}
+lappend trunk_pairs {clock_trunk_west clock_trunk_east} {clock_trunk_root}
+set trims 0
+lassign [mean_slice_offsets] offset_ss offset_ff
+while {abs($offset_ff - $offset_ss) > 4.0 && $trims < 12} {
+  if {$offset_ff > $offset_ss} {
+    if {![llength $trunk_pairs]} break
+    set names [lindex $trunk_pairs 0]
+    set trunk_pairs [lrange $trunk_pairs 1 end]
+    set master BUFx8_ASAP7_75t_R
+  } else {
+    set names {}
+    foreach inst [$block getInsts] {
+      if {[string match clock_spine_delay* [$inst getName]] && [[$inst getMaster] getName] eq $pad_master} {
+        set names [list [$inst getName]]
+        break
+      }
+    }
+    if {![llength $names]} break
+    set master BUFx12f_ASAP7_75t_R
+  }
+  foreach name $names { [$block findInst $name] swapMaster [$db findMaster $master] }
   estimate_parasitics -placement
-  set next [mean_slice_offset]
-  puts [format "cts: delay buffer %d moves the slices from %+.1f to %+.1f ps" $step $offset $next]
-  if {abs($next) >= abs($offset)} {
-    puts "cts: stopping, the last buffer overshot"
-    break
-  }
-  set offset $next
+  match_at_ss
+  set previous [expr {$offset_ff - $offset_ss}]
+  lassign [mean_slice_offsets] offset_ss offset_ff
+  puts [format "cts: %s to %s moves the slices' FF less SS offset from %+.1f to %+.1f ps" \
+    [join $names " and "] $master $previous [expr {$offset_ff - $offset_ss}]]
+  incr trims
+  if {abs($offset_ff - $offset_ss) >= abs($previous)} break
 }
 set worst_offset [report_slice_arrivals "matched"]
+
+# Tune the last few ps by cell choice
+# The match above leaves up to half a delay buffer. Where a slice still
+# stands more than 5 ps off, one more buffer ahead of the spine leaves the
+# slices early, the first padding buffer is chosen for the least offset of
+# any slice, and the driver over each slice's clock pin, slower as it is
+# smaller or RVT, for the least offset of its own slice at either corner. The
+# wires are estimated again for each cell tried.
+proc slice_offset {slice} {
+  global insertion_ss insertion_ff
+  estimate_parasitics -placement
+  set spine_ss [mean_clock_arrival clk ss]
+  set spine_ff [mean_clock_arrival clk ff]
+  return [expr {max(abs([slice_arrival $slice ss] + $insertion_ss - $spine_ss),
+    abs([slice_arrival $slice ff] + $insertion_ff - $spine_ff))}]
+}
+proc worst_slice_offset {} {
+  global slices insertion_ss insertion_ff
+  estimate_parasitics -placement
+  set spine_ss [mean_clock_arrival clk ss]
+  set spine_ff [mean_clock_arrival clk ff]
+  set worst 0.0
+  foreach slice $slices {
+    set worst [expr {max($worst, abs([slice_arrival $slice ss] + $insertion_ss - $spine_ss),
+      abs([slice_arrival $slice ff] + $insertion_ff - $spine_ff))}]
+  }
+  return $worst
+}
+
+# Choose the cell of one instance from masters, for the least cost
+proc choose_cell {inst masters cost} {
+  global db
+  set best [[$inst getMaster] getName]
+  set best_cost [{*}$cost]
+  foreach master $masters {
+    if {$master eq $best} continue
+    $inst swapMaster [$db findMaster $master]
+    set trial [{*}$cost]
+    if {$trial < $best_cost} {
+      set best $master
+      set best_cost $trial
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  puts [format "cts: %s %s, within %.1f ps" [$inst getName] $best $best_cost]
+}
+
+if {$worst_offset > 5.0} {
+  set started [clock seconds]
+  if {[lindex [mean_slice_offsets] 0] > 0} {
+    incr step
+    delay_loads clock_spine_delay$step $pad_master [spine_loads]
+    detailed_placement
+  }
+  foreach name {clock_spine_delay1 clock_trunk_delay1} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      choose_cell $inst {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_L} \
+        worst_slice_offset
+    }
+  }
+  foreach slice $slices {
+    choose_cell [$block findInst clock_trunk_$slice] \
+      {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R} \
+      [list slice_offset $slice]
+  }
+  puts "cts: cell choice took [expr {[clock seconds] - $started}] s"
+}
+detailed_placement
+estimate_parasitics -placement
+set worst_offset [report_slice_arrivals "sized"]
+if {$worst_offset > 5.0} {
+  puts [format "cts: a slice's registers stand %.1f ps from the spine's mean, more than 5" $worst_offset]
+}
 
 write_db $build/6_cts_tree.odb
 

@@ -162,21 +162,26 @@ proc feed_terminals {net_name terminals} {
   }
 }
 
-# Move the slice reset registers by their slices
-# Each register and its hold gate stand by the slice's reset pin. A short
-# chain of slow buffers runs from the register to the gate, because the
-# slice's reset budget asks for 90 ps at the fast corner and the register
-# alone gives about 40 ps. The hold input, which is later, has no such chain.
-# Any buffer that global placement left between the gate and the pin is
-# removed, since it now stands away from both.
+# Move the slice reset registers toward their slices
+# Each register and its hold gate stand at the spine's north edge, on the
+# side nearest the slice's reset pin, and drive the pin through the repaired
+# wire. Placed by the pin itself, the registers pulled the spine's whole
+# tree out to them: its mean arrival rose by 65 ps and the registers spread
+# over 137 ps. A short chain of slow buffers runs from the register to the
+# gate, because the slice's reset budget asks for 90 ps at the fast corner
+# and the register alone gives about 40 ps. The hold input, which is later,
+# has no such chain. Any buffer that global placement left between the gate
+# and the pin is removed.
 set inserted 0
 set slice_nets {}
 set moved {}
 set loads_of_slices {}
+lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 foreach index {0 1 2 3} {
   set slice u_slice$index
   set pin [[$block findInst $slice] findITerm reset]
   lassign [strip_point $pin] pin_x pin_y
+  set pin_x [expr {min(max($pin_x, [to_microns $spine_x0] + 2.0), [to_microns $spine_x1] - 8.0)}]
   set cells {}
   foreach inst [$block getInsts] {
     if {[string match u_spine.u_slice_reset$index/* [$inst getName]]} {
@@ -194,6 +199,18 @@ foreach index {0 1 2 3} {
     set offset [expr {$offset + 1.5}]
   }
   remove_each [placement_buffers $pin]
+
+  # Take out placement buffers between the register and its gate too
+  foreach inst $cells {
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        remove_each [placement_buffers $input]
+      }
+    }
+  }
   set gate_pin ""
   foreach inst $cells {
     if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
