@@ -166,9 +166,11 @@ SLICE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SLICE_LEFS := $(SLICE_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(SLICE_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(SLICE_PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(SLICE_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(SLICE_PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SLICE_CELL_GDS := $(SLICE_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(SLICE_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+  $(SLICE_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(SLICE_PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 SLICE_INPUTS_gds := $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def
 $(SLICE_BUILD)/gds.inputs: $(SLICE_BUILD)/6_final.odb

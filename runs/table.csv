@@ -34,3 +34,5 @@ slice-route-5/global-route,6_global_route,-0.0094,-0.0938,0.0083,0,,8352,44787
 slice-route-5/signoff,6_final,-0.0014,-0.0025,0.0064,0,0,8352,44790
 engine-route-2/global-route,6_global_route,-0.0353,-0.7836,0.0031,0,,68623,
 engine-route-2/signoff,6_final,-0.0975,,-0.0010,0,0,68623,60646
+slice-route-6/global-route,6_global_route,-0.0005,-0.0007,0.0075,,,8292,44044
+slice-route-6/signoff,6_final,-0.0151,-0.0622,0.0061,,0,8293,44054

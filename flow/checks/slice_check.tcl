@@ -27,10 +27,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization: cells, taps and macros over the core
-# The floorplan sizes the core for 56% once routed, allowing 10% of cell
-# growth from the scan netlist, of which placement adds about 2%. The placed
-# slice therefore comes to about 53%.
-set target 53.0
+# The outline is fixed for the engine's floorplan and holds the routed slice
+# at about 56%. The gate copies, the tree and hold repair come after
+# placement and add about four points, so the placed slice comes to about 52%.
+set target 52.0
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -140,19 +140,43 @@ detailed_placement
 # Build the tree on clk alone, so that each gate copy drives its group
 # without a tree below it. The root nets get no non-default rule, since with
 # one the incremental global route during later repair fails (GRT-0229).
-clock_tree_synthesis -clk_nets clk -sink_clustering_enable -dont_use_dummy_load -apply_ndr none \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -balance_levels
+# Sink clustering is left off: it put a BUFx8 with two or three gate copies
+# under each branch end (343 of them), which added no level of distribution
+# and cost as much insertion as the branch ends driving the copies directly.
+clock_tree_synthesis -clk_nets clk -dont_use_dummy_load -apply_ndr none \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::clock_tree_built 1
 
+# Swap the tree to SLVT
+# The tree has six stages below the port, about 30 ps each at SS, and its
+# depth is set by the 190 um from the clock pin to the far corners, so
+# larger buffers or fewer levels gave no shorter insertion. The same cells
+# in SLVT take 32 ps off the mean arrival at SS and 10 ps at FF, for about
+# 1,200 cells, under 3% of the slice.
+read_lef -library $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_|^clock_leaf|u_icg} [$inst getName]]} continue
+  if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name]} continue
+  $inst swapMaster [$db findMaster $name]
+  incr swapped
+}
+puts "cts: $swapped tree buffers, leaf buffers and gate copies swapped to SLVT"
+
 # Hang the register files on the tree
-# Each macro's two clock pins get a buffer beside the tree's nearest leaf
-# buffer, fed from that buffer's input. The macros are then clocked about
+# Each macro's two clock pins get a buffer beside the tree's nearest branch
+# end, fed from that buffer's input. The macros are then clocked about
 # one gate delay ahead of the flops, which covers most of their 50 ps input
 # hold and costs setup only on paths with room to spare.
-set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} { lappend leaves $inst }
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set ends_branch 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} { set ends_branch 1 }
+  }
+  if {$ends_branch} { lappend leaves $inst }
 }
 set macros {}
 foreach iterm $macro_pins {
@@ -187,6 +211,72 @@ foreach macro $macros {
 global_connect
 detailed_placement
 
+# Clock the port input registers one level early
+# The write and reply data inputs have a minimum budget of 0 ps, and each bit
+# took three hold buffers at FF with its register at the mean arrival. Their
+# gate copies and leaf buffers are fed from the input of their branch end,
+# unless that puts their registers more than 40 ps ahead of the mean at SS
+# or 30 ps at FF (port registers may lie 50 ps from it). Climbing two or
+# three levels gave 380 more hold buffers than one, on the scan links out of
+# these registers and on the upper branches that they loaded.
+set input_pattern {^(u_write_input\.data_out|u_south_buffer\.input_data)\\?\[}
+set early_drivers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *u_icg* $name]} {
+    set pins {CLK GCLK}
+  } elseif {[string match clock_leaf* $name]} {
+    set pins {A Y}
+  } else {
+    continue
+  }
+  set input_only 1
+  foreach iterm [[[$inst findITerm [lindex $pins 1]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp $input_pattern [[$iterm getInst] getName]]} { set input_only 0 }
+  }
+  if {$input_only} { dict set early_drivers $name [$inst findITerm [lindex $pins 0]] }
+}
+
+# Move each to the input net of its branch end
+set branch_nets {}
+dict for {name input} $early_drivers {
+  set branch [[[$input getNet] getFirstOutput] getInst]
+  if {![string match clkbuf_* [$branch getName]]} continue
+  dict set branch_nets $name [$input getNet]
+  $input disconnect
+  $input connect [[$branch findITerm A] getNet]
+}
+
+# Find each one's earliest register against the mean at both corners
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] clock_name pins means
+set earliest {}
+dict for {pin corners} $pins {
+  set flop [sta::sta_to_db_inst [$pin instance]]
+  set name [[[[[$flop findITerm CLK] getNet] getFirstOutput] getInst] getName]
+  if {![dict exists $branch_nets $name]} continue
+  dict for {corner time} $corners {
+    set offset [expr {$time - [dict get $means $corner]}]
+    if {![dict exists $earliest $name $corner] || $offset < [dict get $earliest $name $corner]} {
+      dict set earliest $name $corner $offset
+    }
+  }
+}
+
+# Put back those that came too early
+set moved 0
+dict for {name net} $branch_nets {
+  if {![dict exists $earliest $name] || [dict get $earliest $name ss] < -40e-12 || [dict get $earliest $name ff] < -30e-12} {
+    set input [dict get $early_drivers $name]
+    $input disconnect
+    $input connect $net
+  } else {
+    incr moved
+  }
+}
+puts "cts: $moved of [dict size $early_drivers] gate copies and leaf buffers of port input registers fed one level early"
+
 # Time with the built tree from here on
 read_slice_sdc -placement
 puts "cts: after the tree"
@@ -196,18 +286,40 @@ report_worst_slack -min
 # Delay the command registers' clock
 # The step command arrives 895 ps after the mean clock arrival and goes
 # straight into the command register, so a register clocked at the early end
-# of the tree misses setup. Each command register gets buffers on its clock
-# until its arrival at SS is at least 5 ps after the mean. More would be taken
-# from the buffer read select behind it (10 ps short at 20 ps, slice-route-4).
+# of the tree misses setup. Each register behind a cmd_* port gets buffers on
+# its clock until its arrival at SS is at least 10 ps after the mean. At 5 ps
+# the routed slice-route-5 missed by 1.4 ps. At 10 ps the one BUFx2 step of
+# about 28 ps put the registers of slice-route-6 20 to 28 ps after the mean
+# once routed, and the buffer read select behind them missed by 15 ps.
+set step_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match cmd_* [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend step_registers [$inst getName]
+      }
+    }
+  }
+}
+set step_registers [lsort -unique $step_registers]
+puts "cts: [llength $step_registers] registers behind the step command ports"
 set delay_master BUFx2_ASAP7_75t_L
 set delay_index 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
-  set target [expr {[dict get $means ss] + 5e-12}]
+  set target [expr {[dict get $means ss] + 10e-12}]
   set early {}
   dict for {pin corners} $pins {
-    if {![string match command_* [get_full_name [$pin instance]]]} continue
+    if {[[sta::sta_to_db_inst [$pin instance]] getName] ni $step_registers} continue
     if {[dict get $corners ss] >= $target} continue
     dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
   }

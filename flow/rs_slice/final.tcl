@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 # Fill the empty sites
 # Fillers carry only the rails, so they go in after routing without
 # disturbing a wire. Decaps do not, since their drawn metal can break
-# spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# spacing to the routed wires. The SLVT cells of the clock tree need SLVT
+# fillers beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

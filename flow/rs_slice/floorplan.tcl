@@ -1,15 +1,13 @@
 # rs_slice floorplan
 
 set build $::env(SLICE_BUILD)
-set block_util 0.56
-set aspect 1.2
 
 read_db $build/1_synth.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Swap flops for scan flops before sizing
+# Swap flops for scan flops
 source $::env(SLICE_ROOT)/flow/rs_slice/scan_swap.tcl
 
 # Sum cell and macro area
@@ -28,22 +26,14 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [llength $macros] macros, $macro_area um2; cells $cell_area um2"
 
-# Size for the routed slice, which also holds a buffer a port, the taps
-# (0.6% of the core) and what scan, the tree and repair add. From the scan
-# netlist to the routed slice-route-3, cells and taps grew 12.5%, port
-# buffers included, so the other cells grow by 10%.
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
-set ports [llength [$block getBTerms]]
-set buffer_area [expr {$ports * [$port_buffer getWidth] * [$port_buffer getHeight] / double($dbu * $dbu)}]
-set tap_share 0.006
-set repair_growth 1.10
-set core_area [expr {($cell_area * $repair_growth + $buffer_area + $macro_area) / ($block_util - $tap_share)}]
-
-# Size the core on the site grid
+# Fix the outline
+# The engine's floorplan is built around this outline, so the core stays at
+# 2,075 sites by 498 rows whatever the netlist. It holds the scan netlist,
+# port buffers, taps, tree and repair at about 56% once routed.
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width [expr {2075 * $site_width}]
+set core_height [expr {498 * $row_height}]
 
 # Keep four rows between the pin edges and the core, so that the grid's M5
 # straps end short of the M5 pins.
@@ -51,7 +41,7 @@ set margin_y [expr {4 * $row_height}]
 set margin_x [expr {4 * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts "floorplan: core $core_width x $core_height um, die $die_width x $die_height um"
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -8,7 +8,8 @@ read_db $build/6_final.odb
 
 # Read this corner's Liberty alone
 # With several corners loaded, a view gets the slow corner's clock to
-# output. The register files have a typical view only.
+# output. The register files have a typical view only, and the clock tree
+# has SLVT buffers and clock gates.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag [dict get {ss SS tt TT ff FF} $corner]
 foreach vt {L R} {
@@ -18,6 +19,8 @@ foreach vt {L R} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
 }
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib
 read_liberty $::env(PLATFORM_COPY)/fakeregfile_64x64.lib
 
 # Read the functional SDC with the clock port undriven
