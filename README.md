@@ -19,23 +19,23 @@ an estimate. The design is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -1.4 ps (6 endpoints, step command inputs), hold +6.4 ps at FF (setup not met) | `slice-route-5` |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -15.1 ps (13 endpoints, behind the padded command registers), hold +6.1 ps at FF (setup not met) | `slice-route-6` |
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -97.5 ps in the scoreboard grant logic (1,247 endpoints), hold -0.96 ps at FF without the ECO (not met) | `engine-route-2` |
 | Timing flat across both levels, four contexts | met | setup -97.5 ps at SS, hold -8.1 ps at FF, shift hold -9.6 ps (not met) | `make flat-timing` on `engine-route-2`, `slice-route-5` |
 | Slice budgets revised once | revised and tabulated | revised and tabulated before and after; 6,211 port timings outside the revised budgets, worst -90.7 ps (not met) | `doc/budgets.rst` |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | SLVT share of cells | at most 35% | 0.79% (1,774 SLVT cells at the top, none in the slice) | `make target-slvt` on `engine-route-1`, `slice-route-3` |
-| Slice utilization | 56% | 57.1% routed (0.1 point outside the 1% band) | `slice-route-5` |
+| Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-6` |
 | Channels and strips | at most 10 um | 2.16 um channels, 7.83 and 5.40 um strips | `engine-route-2` floorplan |
-| Static IR drop, slice share | at most 0.6% | 0.36% on VSS, 0.34% on VDD | `slice-route-5` |
+| Static IR drop, slice share | at most 0.6% | 0.45% | `slice-route-6` |
 | Static IR drop, engine share | at most 1.4% | 0.61% on VSS, 0.58% on VDD | `engine-route-2` |
 | Static IR drop, summed per rail | at most 2% | VSS 0.97%, VDD 0.93% | `make target-ir` on `slice-route-5`, `engine-route-2` |
 | Cells as placed | about 113,000 | 187,221 at both levels by sign-off's count (not met) | `signoff-2` |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains, engine 12 chains (longest 3,240), both routed | `make scan-flush-slice scan-flush-engine` on `slice-route-5`, `engine-route-2` |
+| Scan chains shift whole | every chain | slice 2 chains, engine 12 chains (longest 3,240), both routed | `flow/checks/scan_flush.sh` on `slice-route-6`, `engine-route-2` |
 | No unknown control output after reset | none | none of 11 | `make xcheck` |
 
 ## Status
