@@ -11,6 +11,19 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
+# Rename nets that share a name with an instance
+# The test trees name each buffer and its output net alike, and a Verilog
+# reader refuses a cell and a wire of one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from their drivers"
+
 # Write the database before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
