@@ -109,5 +109,58 @@ DRT-1231::
     eco: functional, after repair, FF setup 124.22 ps, hold 10.00 ps
     eco: 1675 cells added, 0 resized, 3350 nets touched, 339 kept nets split on a pin
 
-The ECO's incremental route, the final stage, the GDS and the sign-off of
-this run are not recorded yet.
+The incremental route then ended with 0 violations after 23.8 min at eight
+threads, with no fallback. The final stage renames 653 nets that the test
+trees had named like their buffers, since sign-off's Verilog reader stopped
+on the first such pair (``scan_en_branch1_0``); the final database was
+written again with that step and the GDS streamed from it.
+
+Sign-off
+--------
+
+``signoff run signoff/rs_engine.toml -j 10`` (slice views of
+``slice-route-6``) passed size, placement, structure, grid, crossings, equiv,
+design, bench, coverage, parasitics, corners, macros, power, gatesim,
+routing, ir and rtl. Slew is now inside its limit, so the pending row of
+``electrical`` failed only as a row with nothing under it, and was removed.
+Hold passes in both modes. Setup misses on the step command's coefficient::
+
+    setup/func/SS: -0.047116 ns, u_spine.u_reply_parser.word_fragment[3]$_DFFE_PP_/QN to u_slice0/cmd_coef0[1];
+      171 of 23069 endpoints miss, by 1.733 ns in all
+
+LVS's wells item flags 2,316 n-wells, every n-well of the four slices, and
+stands as the ``tool:`` row. The DRC result of this run is not recorded here.
+
+Flat timing and budgets
+-----------------------
+
+``make flat-timing`` on this run and ``slice-route-6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - ``engine-route-2`` with ``slice-route-5``
+     - ``engine-route-3`` with ``slice-route-6``
+   * - Functional, SS setup
+     - -97.5 ps
+     - -92.3 ps (``cmd_*`` into ``u_slice3``)
+   * - Functional, FF hold
+     - -8.1 ps
+     - -17.7 ps (``scan_in`` into ``u_slice0``)
+   * - Shift, SS setup and FF hold
+     - hold -9.6 ps
+     - met (+1.8 and +1.9 ps)
+   * - Port timings outside the budgets
+     - 6,211, worst -90.7 ps
+     - 4,197, worst -147.2 ps
+
+The step command misses by 60.7 ps into ``u_slice0`` and 92.3 ps into
+``u_slice3`` at SS. The reset now reaches ``u_slice3`` at 527.2 ps against
+380, as its register stands at the spine's edge and drives the far slice
+through five slow buffers and about 200 um of wire. The data inputs' hold
+inside the slices is met except ``south_in_data`` into ``u_slice1`` (-0.1 ps).
+
+Not done in this run: the engine's ``--record``, the scan flush of the
+routed engine and a rebuilt budget table in the documents (the tables in
+"Slice port budgets" are still those of ``engine-route-2``).

@@ -36,3 +36,5 @@ engine-route-2/global-route,6_global_route,-0.0353,-0.7836,0.0031,0,,68623,
 engine-route-2/signoff,6_final,-0.0975,,-0.0010,0,0,68623,60646
 slice-route-6/global-route,6_global_route,-0.0005,-0.0007,0.0075,,,8292,44044
 slice-route-6/signoff,6_final,-0.0151,-0.0622,0.0061,,0,8293,44054
+engine-route-3/global-route,6_global_route,-0.0708,-0.9659,0.0032,0,,,
+engine-route-3/signoff,6_final,-0.0471,-1.733,,0,,,

@@ -20,14 +20,14 @@ an estimate. The design is not signed off.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -15.1 ps (13 endpoints, behind the padded command registers), hold +6.1 ps at FF (setup not met) | `slice-route-6` |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -97.5 ps in the scoreboard grant logic (1,247 endpoints), hold -0.96 ps at FF without the ECO (not met) | `engine-route-2` |
-| Timing flat across both levels, four contexts | met | setup -97.5 ps at SS, hold -8.1 ps at FF, shift hold -9.6 ps (not met) | `make flat-timing` on `engine-route-2`, `slice-route-5` |
-| Slice budgets revised once | revised and tabulated | revised and tabulated before and after; 6,211 port timings outside the revised budgets, worst -90.7 ps (not met) | `doc/budgets.rst` |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -47.1 ps on the step command's coefficient into the slices (171 endpoints), hold met (setup not met) | `engine-route-3` |
+| Timing flat across both levels, four contexts | met | setup -92.3 ps at SS (step command into `u_slice3`), hold -17.7 ps at FF (`scan_in` in functional mode), shift mode met (not met) | `make flat-timing` on `engine-route-3`, `slice-route-6` |
+| Slice budgets revised once | revised and tabulated | revised and tabulated before and after; 4,197 port timings outside the revised budgets, worst -147.2 ps on the reset into `u_slice3` (not met) | `doc/budgets.rst`, `make budget-table` on `engine-route-3` |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | SLVT share of cells | at most 35% | 0.79% (1,774 SLVT cells at the top, none in the slice) | `make target-slvt` on `engine-route-1`, `slice-route-3` |
 | Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-6` |
-| Channels and strips | at most 10 um | 2.16 um channels, 7.83 and 5.40 um strips | `engine-route-2` floorplan |
+| Channels and strips | at most 10 um | 2.16 um channels, 7.56 and 5.40 um strips, die 544.752 x 149.580 um | `engine-route-3` floorplan |
 | Static IR drop, slice share | at most 0.6% | 0.45% | `slice-route-6` |
 | Static IR drop, engine share | at most 1.4% | 0.61% on VSS, 0.58% on VDD | `engine-route-2` |
 | Static IR drop, summed per rail | at most 2% | VSS 0.97%, VDD 0.93% | `make target-ir` on `slice-route-5`, `engine-route-2` |
@@ -45,33 +45,34 @@ the specification and review table, the reference model and the two Murphi
 models (`make model`), the RTL at full size, the testbench with all twelve
 runs passing at both levels, mutants and coverage in CI, the constraints of
 both modes at both levels with the slice budgets revised once, both levels
-routed to GDS through their own stages, the slice's hand-off views, and the
-scan flush, four-state reset, flat timing and target scripts. The slice
-passes 25 sign-off groups, DRC and LVS among them.
+routed to GDS through their own stages, ECOs included, the slice's hand-off
+views, and the scan flush, four-state reset, flat timing and target scripts.
+The slice passes 28 sign-off groups, DRC and LVS among them. After the
+freeze, three RTL changes were made from reports (the plan lists them).
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- The slice misses setup by 1.4 ps on six step command inputs against the
-  revised 895 ps budget, and its utilization is 57.1% against 56% +- 1.
-- The engine misses setup by 97.5 ps in the scoreboard's grant logic, a path
-  of 29 cells from the reply parser's pass head (run record
-  "Engine on the revised slice").
-- The engine's ECO stage repairs slew and hold on the extracted wires, but
-  its incremental route stopped on DRT-1231 in `engine-route-2`; it now falls
-  back to a full route, which has not run. The slices' registers sit 24 to
-  27 ps after the spine's mean arrival at FF.
-- The engine's second sign-off (run record "Second sign-off of both
-  levels") passed DRC, routing, drop and the macros. Its LVS wells item
-  flags 2,308 n-wells, which are every n-well of the four slices (4 x 577),
-  mirrored or not, while the command leaves the slice's own taps out as not
-  checked inside. This stands as a `tool:` row in `signoff/pending`. The
-  slice's own run, which passes wells on the same slice GDS, stands in.
-- Flat timing misses setup by 97.5 ps and hold by 8.1 ps (9.6 ps in shift),
-  and the engine misses the revised slice budgets by up to 90.7 ps (reset,
-  `south_in_valid` and the step command into the west slice). The summed drop
-  is 0.97% on VSS. The engine's drop analysis loads each slice with the
-  31.3 mW of its own run (about 179 mA through the slices' M6 pins in
-  `engine-route-2`'s current files).
+- The slice (`slice-route-6`, on its fixed die) misses setup by 15.1 ps
+  behind the padded command registers; its ECO reads the paths met and loses
+  10 to 17 ps once the touched nets are routed again.
+- The engine (`engine-route-3`) misses setup by 47.1 ps, and flat timing by
+  92.3 ps, on the step command's coefficient select into the far slices. A
+  pattern select registered with the array head brought every `cmd_*`
+  arrival under 895 ps at placement but left the south header 52.8 ps short
+  into the new register, so it was not taken.
+- Flat hold misses by 17.7 ps on `scan_in` into the slices in functional
+  mode, and the engine misses the revised slice budgets 4,197 times, worst
+  on the reset into `u_slice3` (527.2 ps against 380), where the slice reset
+  registers now stand at the spine's edge.
+- The engine's clock tree matches the slices to the spine's mean within
+  4.6 ps at SS and FF at placement, but its padding step overshot and raised
+  the spine's insertion from 408 to 531 ps at SS (run record "Engine on the
+  fixed slice outline").
+- The engine's LVS wells item flags every n-well of the four slices, mirrored
+  or not, while the command leaves the slice's own taps out as not checked
+  inside. This stands as a `tool:` row in `signoff/pending`. The slice's own
+  run, which passes wells on the same slice GDS, stands in.
+- The engine's drop analysis loads each slice with the power of its own run.
 - The engine is about twice the planned cell count (run record "Cell
   counts and the slot count").
 - Three slice mutants survive by construction: each inverts one product bit
