@@ -87,9 +87,17 @@ proc next_stages {net parity} {
 }
 
 # Name a flop as Verilog does, for the bench's probes
+# Only a slice instance is a level of hierarchy in the written netlists. A
+# slash elsewhere, as in a kept block of the spine, is part of one flat name.
 proc verilog_name {path} {
+  set path [string map {\\ {}} $path]
+  if {[regexp {^(u_slice[0-3])/(.*)$} $path -> instance rest]} {
+    set names [list $instance $rest]
+  } else {
+    set names [list $path]
+  }
   set parts {}
-  foreach part [split [string map {\\ {}} $path] /] {
+  foreach part $names {
     if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $part]} {
       lappend parts $part
     } else {
