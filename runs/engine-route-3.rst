@@ -129,7 +129,10 @@ Hold passes in both modes. Setup misses on the step command's coefficient::
       171 of 23069 endpoints miss, by 1.733 ns in all
 
 LVS's wells item flags 2,316 n-wells, every n-well of the four slices, and
-stands as the ``tool:`` row. The DRC result of this run is not recorded here.
+stands as the ``tool:`` row. DRC passed, with the deck run on 165 of the
+die's 825 windows as sign-off samples them. The run's last groups (the SDC
+audits and those after them) had not finished when this record was written,
+so its verdict is not given here.
 
 Flat timing and budgets
 -----------------------
@@ -161,6 +164,6 @@ The step command misses by 60.7 ps into ``u_slice0`` and 92.3 ps into
 through five slow buffers and about 200 um of wire. The data inputs' hold
 inside the slices is met except ``south_in_data`` into ``u_slice1`` (-0.1 ps).
 
-Not done in this run: the engine's ``--record``, the scan flush of the
-routed engine and a rebuilt budget table in the documents (the tables in
+Not done in this run: the engine's ``--record``, a finished scan flush of
+the routed engine and a rebuilt budget table in the documents (the tables in
 "Slice port budgets" are still those of ``engine-route-2``).
