@@ -164,6 +164,8 @@ The step command misses by 60.7 ps into ``u_slice0`` and 92.3 ps into
 through five slow buffers and about 200 um of wire. The data inputs' hold
 inside the slices is met except ``south_in_data`` into ``u_slice1`` (-0.1 ps).
 
-Not done in this run: the engine's ``--record``, a finished scan flush of
-the routed engine and a rebuilt budget table in the documents (the tables in
+The scan flush of the routed engine shifted all 12 chains whole (longest
+3,273 flops) in 1,744 s.
+
+Not done in this run: the engine's ``--record`` and a rebuilt budget table in the documents (the tables in
 "Slice port budgets" are still those of ``engine-route-2``).

@@ -35,7 +35,7 @@ an estimate. The design is not signed off.
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains, engine 12 chains (longest 3,240), both routed | `flow/checks/scan_flush.sh` on `slice-route-6`, `engine-route-2` |
+| Scan chains shift whole | every chain | slice 2 chains, engine 12 chains (longest 3,273), both routed | `flow/checks/scan_flush.sh` on `slice-route-6`, `engine-route-3` |
 | No unknown control output after reset | none | none of 11 | `make xcheck` |
 
 ## Status
