@@ -130,9 +130,10 @@ Hold passes in both modes. Setup misses on the step command's coefficient::
 
 LVS's wells item flags 2,316 n-wells, every n-well of the four slices, and
 stands as the ``tool:`` row. DRC passed, with the deck run on 165 of the
-die's 825 windows as sign-off samples them. The run's last groups (the SDC
-audits and those after them) had not finished when this record was written,
-so its verdict is not given here.
+die's 825 windows as sign-off samples them. The run ended SIGNOFF FAIL with 25 groups
+passed (clocks, sdc, constrained, exceptions and goals among them, die area
+81,484 um2), electrical failed only on its stale pending row, and lvs (the
+``tool:`` row), slack, levels and record open. Hold slack is +9.0 ps.
 
 Flat timing and budgets
 -----------------------
