@@ -94,9 +94,10 @@ is this run's):
 
 Every functional budget is now met in all four contexts. The 2,056 misses
 left are the slice outputs in shift mode, by 2.9 to 14.6 ps, unchanged: the
-slice's locked shift budgets allow the engine at most 2,990 ps after
+slice's revised shift budgets allow the engine at most 2,990 ps after
 ``north_rd_data`` and ``scan_out`` and 3,000 ps after ``south_out_data``,
 while the engine's locked limits give the chip 3,000 ps outside each engine
 output in shift, and the engine's route to its pin and the offset of the
-register that flat timing counts the output delays from come on top. Both
-are locked limits; neither was changed.
+register that flat timing counts the output delays from come on top. The
+engine's figure is a locked limit and the slice budgets stay as revised once;
+neither was changed.

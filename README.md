@@ -22,7 +22,7 @@ an estimate. The design is not signed off.
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `slice-route-8` |
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +0.3 ps, hold +9.2 ps; every group passes but LVS wells, which stands on its `tool:` row (SIGNOFF OPEN) | `engine-route-8` |
 | Timing flat across both levels, four contexts | met | setup +0.3 ps at SS, hold +4.1 ps at FF; shift mode +24.7 ps at SS, +6.2 ps at FF | flat timing of the views, `engine-route-8`, `slice-route-8` |
-| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.6 ps, all of them slice outputs in shift mode, whose locked budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of the views, `engine-route-8` |
+| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.6 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of the views, `engine-route-8` |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.9 GB/s; a slot turns every 1,603 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
@@ -67,12 +67,13 @@ The design is not signed off, and release 1.0 has not been made. Open
 
 - The slice port budgets miss 2,056 times, worst by 14.6 ps
   (`engine-route-8`), all in shift mode: every slice output misses its
-  budget by 2.9 to 14.6 ps. The slice's limits allow the engine at most
+  budget by 2.9 to 14.6 ps. The slice's budgets allow the engine at most
   2,990 ps after `north_rd_data` and `scan_out` and 3,000 ps after
   `south_out_data`, while the engine's limits give the chip 3,000 ps outside
   each engine output in shift; the engine's route to its pin and the offset
   of the register that flat timing counts the output delays from come on
-  top. Both figures are locked limits, and neither was changed. Every
+  top. The engine's figure is a locked limit, and the slice budgets stay as
+  revised once from the first flat run, so neither was changed. Every
   functional budget is met in all four contexts (run records "Engine ECO
   held to the slice port budgets" and "Engine second ECO round by cell
   flavor").
