@@ -53,3 +53,5 @@ engine-route-5/signoff,6_final,0.004193,0.0,0.008494,,0,,62167
 engine-route-6/signoff,6_final,0.004515,0.0,0.009001,,0,,62167
 engine-route-7/signoff,6_final,0.000287,0.0,0.009166,,0,,64223
 engine-route-8/signoff,6_final,0.000287,0.0,0.009166,,0,,64223
+release-1/rs_slice-signoff,6_final,0.01043,0.0,0.006151,,0,,
+release-1/rs_engine-signoff,6_final,0.000287,0.0,0.009166,,0,,

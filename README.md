@@ -8,7 +8,7 @@ to two lost fragments when a degraded read returns. It is built in ASAP7 for
 copies of one hardened coding slice (`rs_slice`, two of them mirrored) around a
 flat spine, in the top level `rs_engine`.
 
-<img src="runs/engine-route-8.png" alt="Routed engine, run engine-route-8" width="640">
+<img src="runs/release-1.png" alt="Routed engine, release run release-1" width="640">
 
 ## Targets and results
 
@@ -19,10 +19,10 @@ an estimate. The design is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `slice-route-8` |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +0.3 ps, hold +9.2 ps; every group passes but LVS wells, which stands on its `tool:` row (SIGNOFF OPEN) | `engine-route-8` |
-| Timing flat across both levels, four contexts | met | setup +0.3 ps at SS, hold +4.1 ps at FF; shift mode +24.7 ps at SS, +6.2 ps at FF | flat timing of the views, `engine-route-8`, `slice-route-8` |
-| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.6 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of the views, `engine-route-8` |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-1` (repeats `slice-route-8`) |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +0.3 ps, hold +9.2 ps; every group passes but LVS wells, which stands on its `tool:` row (SIGNOFF OPEN) | `release-1` (repeats `engine-route-8`) |
+| Timing flat across both levels, four contexts | met | setup +0.3 ps at SS, hold +4.1 ps at FF; shift mode +24.7 ps at SS, +6.2 ps at FF | flat timing in `make signoff`, `release-1` |
+| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.6 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table in `make signoff`, `release-1` |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.9 GB/s; a slot turns every 1,603 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
@@ -36,18 +36,26 @@ an estimate. The design is not signed off.
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains (129 s), engine 12 chains, longest 3,279 (1,053 s), both routed | `flow/checks/scan_flush.sh` on `slice-route-8`, `engine-route-7` |
-| No unknown control output after reset | none | none of 11 | `make xcheck` |
+| Scan chains shift whole | every chain | slice 2 chains (201 s), engine 12 chains, longest 3,279 (1,332 s), both routed | `flow/checks/scan_flush.sh` in `make signoff`, `release-1` |
+| No unknown control output after reset | none | none of 11 | `make xcheck`, also in `release-1` |
 
 ## Status
 
-The figures above come from runs `slice-route-8` and `engine-route-8`
-(`engine-route-7` for the scan flush, channels and drop, whose netlist,
-placement and wires `engine-route-8` keeps), built by the RTL, constraints
-and stage scripts of commit `e001305` (later commits add records and
-documents). The RTL was frozen at commit `a9951e7` (see the
+Release 1.0 is the release run `release-1`: one `make signoff` from a clean
+checkout of commit `b37cb71` into an empty build folder, in 5 hours 4
+minutes (run record "Release run: make signoff from a clean checkout"). It
+repeats runs `slice-route-8` and `engine-route-8`, from which the remaining
+figures above come (`engine-route-7` for the channels and drop, whose
+netlist, placement and wires `engine-route-8` keeps). Later commits add
+records and documents only. The RTL was frozen at commit `a9951e7` (see the
 plan's "RTL freeze"); four changes were made after it, each from a report,
 and the plan lists them.
+
+**Release 1.0 is not signed off.** The slice gives SIGNOFF PASS. The engine
+gives SIGNOFF OPEN, because its LVS wells item stands on a `tool:` row, and
+the project's budget table fails in shift mode, so `make signoff` ends with
+`signoff: FAIL: target-checks` and `signoff run --release` was not run. Both
+misses are described below and stand in `signoff/pending`.
 
 Closed: the specification and review table, the reference model and the two
 Murphi models (`make model`), the RTL at full size, the testbench with all
@@ -57,13 +65,13 @@ both modes at both levels with the slice budgets revised once, both levels
 routed to GDS through their own stages with their ECOs, the hand-off views
 of both levels with their manifest (`make views`), the integration notes,
 and the scan flush, four-state reset, flat timing and target scripts. The
-slice signs off (SIGNOFF PASS, 28 groups). Every sign-off group of the
+slice signs off (SIGNOFF PASS, 29 groups in `release-1`). Every sign-off group of the
 engine passes but LVS wells, which stands on a `tool:` row, so its verdict
 is SIGNOFF OPEN. Flat timing meets setup and hold in both modes in all four
 slice contexts.
 
-The design is not signed off, and release 1.0 has not been made. Open
-(each sign-off or target miss stands in `signoff/pending` with its figure):
+Open (each sign-off or target miss stands in `signoff/pending` with its
+figure):
 
 - The slice port budgets miss 2,056 times, worst by 14.6 ps
   (`engine-route-8`), all in shift mode: every slice output misses its
@@ -103,8 +111,6 @@ The design is not signed off, and release 1.0 has not been made. Open
 - The slice views' `rs_slice.sdc` is written from the copy of the SDC
   without the clock port's driving cell, so it is not the slice's constraint
   set; the manifest names the committed and the written SDC by mode instead.
-- `make signoff` has not yet been run once from a clean checkout; the runs
-  above were built stage by stage in one build folder.
 
 ## Layout of the repository
 
