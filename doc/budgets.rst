@@ -305,7 +305,8 @@ Flat run on the revised budgets
 
 The tables below are the "after" half, from flat timing of the hand-off
 views of run ``engine-route-8`` with ``slice-route-8`` (``make views``), each
-level's netlist and extracted SPEF. Flat timing met setup (+0.3 ps at SS)
+level's netlist and extracted SPEF. The release run ``release-1`` wrote the
+same table from a clean checkout. Flat timing met setup (+0.3 ps at SS)
 and hold (+4.1 ps at FF) in functional mode, and both in scan shift mode
 (+24.7 and +6.2 ps). 2,056 port timings lie outside the revised budgets, by
 14.6 ps at worst, all in shift mode.

@@ -11,7 +11,8 @@ stage of either level, four for the views and eight jobs for ``signoff``.
 Nothing was reused from earlier runs. The command built the slice and the
 engine from their RTL to GDS, wrote every hand-off view with its manifest,
 ran ``signoff`` on both levels, the scan flush of both routed levels, the
-four-state reset check and the target scripts, and took 5 hours 4 minutes (18,264 s) in all.
+four-state reset check and the target scripts, and took 5 hours 4 minutes
+(18,264 s) in all.
 
 The run repeats ``slice-route-8`` and ``engine-route-8``. The slice's views
 netlist has the same checksum as that of ``slice-route-8``. The stages whose
