@@ -155,7 +155,8 @@ $(ENGINE_BUILD)/6_eco.odb: $(ENGINE_BUILD)/eco.inputs
 
 # Second round on the ECO's own extracted wires, by cell flavor alone
 ENGINE_INPUTS_eco2 := $(ENGINE_BUILD)/6_eco.odb $(ENGINE_FLOW)/eco2.tcl $(ENGINE_FLOW)/budgets.tcl \
-  $(ENGINE_EXTRACT) $(ENGINE_COMMON)
+  $(ENGINE_FLOW)/balance.tcl $(ENGINE_EXTRACT) $(ENGINE_COMMON) \
+  $(SLICE_VIEWS)/rs_slice_ss.clock $(SLICE_VIEWS)/rs_slice_ff.clock
 $(ENGINE_BUILD)/eco2.inputs: $(ENGINE_BUILD)/6_eco.odb
 $(ENGINE_BUILD)/6_eco2.odb: $(ENGINE_BUILD)/eco2.inputs
 	@mkdir -p $(ENGINE_BUILD)/logs

@@ -35,12 +35,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Record each cell's master
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 # Balance the slices' clock on the extracted trunk
 # The tree was matched on placement estimates, and the routed trunk differs
 # from them by side: in engine-route-4 the east slices' pins came 17 to 19 ps
 # earlier than estimated and the west ones 4 ps. Global route's estimate was
-# further off still. Trunk and padding buffers change flavor only here, which
-# keeps their wires, and the SDC is read again against the moved mean.
+# further off still. The drivers over the slices' clock pins and the spine's
+# padding buffers change size and flavor here (balance.tcl); a resized one
+# is legalized and its nets are routed again with the ECO's own changes
+# below. The SDC is read again against the moved mean.
 source [file dirname [info script]]/balance.tcl
 if {[balance_slices]} {
   read_sdc $::env(ENGINE_SDC)
@@ -48,11 +55,6 @@ if {[balance_slices]} {
     read_spef -corner $corner $build/6_route.spef
   }
   report_corners "after the clock balance"
-}
-
-# Record each cell's master
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental

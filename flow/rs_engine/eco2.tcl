@@ -36,6 +36,13 @@ proc report_corners {stage} {
 }
 report_corners "before"
 
+# Report the slices' registers against the spine's mean on the ECO's wires,
+# after the ECO's clock balance (balance.tcl) and its rerouting
+source [file dirname [info script]]/balance.tcl
+dict set balance_insert ss [balance_insertion ss]
+dict set balance_insert ff [balance_insertion ff]
+balance_report "after the ECO" [balance_offsets]
+
 # Every slice input with a minimum budget, as {pin budget}
 # The reset keeps its own sized chain.
 set minimum_pins {}
