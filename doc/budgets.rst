@@ -304,24 +304,24 @@ Flat run on the revised budgets
 -------------------------------
 
 The tables below are the "after" half, from flat timing of the hand-off
-views of run ``engine-route-8`` with ``slice-route-8`` (``make views``), each
-level's netlist and extracted SPEF. The release run ``release-1`` wrote the
-same table from a clean checkout. Flat timing met setup (+0.3 ps at SS)
-and hold (+4.1 ps at FF) in functional mode, and both in scan shift mode
+views of run ``engine-route-9`` with ``slice-route-8`` (``make views``), each
+level's netlist and extracted SPEF. Flat timing met setup (+3.9 ps at SS)
+and hold (+6.2 ps at FF) in functional mode, and both in scan shift mode
 (+24.7 and +6.2 ps). 2,056 port timings lie outside the revised budgets, by
-14.6 ps at worst, all in shift mode.
+14.0 ps at worst, all in shift mode. The release run ``release-1`` and
+``engine-route-8`` before it gave the same misses, by 14.6 ps at worst.
 
 Every functional budget is met in all four contexts. The engine's ECO
 measures each slice input from the mean as this table does and speeds the
 late paths (``flow/rs_engine/budgets.tcl``), which took ``south_in_valid``
-into ``u_slice0`` from 755.5 ps (``engine-route-6``) to 695.0 ps against 700,
+into ``u_slice0`` from 755.5 ps (``engine-route-6``) to 696.1 ps against 700,
 and holds the write and reply data, which arrived 6.3 ps before the mean at
-FF, to their minimum of 0 (now +3.6 ps at worst). A second round on the
+FF, to their minimum of 0 (now +4.3 ps at worst). A second round on the
 ECO's own wires (``flow/rs_engine/eco2.tcl``) slows the early paths by cell
 flavor alone, which brought ``south_in_valid`` and ``north_rd_ready`` back
-inside their minimums (36.1 and 42.7 ps at worst against 35 and 40).
+inside their minimums (36.7 and 43.3 ps at worst against 35 and 40).
 
-What misses: in shift mode, every slice output, by 2.9 to 14.6 ps
+What misses: in shift mode, every slice output, by 10.5 to 14.0 ps
 (``north_rd_data``, ``south_out_data`` and ``scan_out``). The engine's shift
 SDC gives the outside 3000 ps after each of its outputs, as the engine's
 limits set, and flat timing counts the output delays from the register

@@ -9,7 +9,7 @@ carries the clock trunk, the commands from the spine to the slices, the reset
 and test distribution and the north port buffers. A south strip carries the
 south port buffers. The figures on this page are from the floorplan and
 placement of run ``engine-route-5``, which ``engine-route-6`` to
-``engine-route-8`` reuse up to their ECO, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
+``engine-route-9`` reuse up to their ECO, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
 abstract and the spine's synthesized area each time you run it, so they follow
 the RTL.
 

@@ -85,11 +85,11 @@ top of it.
    * - Engine grid above the slices
      - 1.4%
      - 0.55% on VDD, 0.52% on VSS
-     - ``engine-route-7``
+     - ``engine-route-9``
    * - Summed, M9 pins to a slice cell
      - 2%
      - 0.96% on VSS, 0.91% on VDD
-     - ``slice-route-8`` with ``engine-route-7``
+     - ``slice-route-8`` with ``engine-route-9``
 
 Each of the 32 register files counts the specification's 2 mW. One slice
 takes 29.7 mW at the typical corner on the bench's workload
@@ -109,8 +109,8 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 418.0 / 256.4 ps
-     - ``engine-route-7`` (its tree is ``engine-route-5``'s), after the clock tree at placement
+     - 376.9 / 236.3 ps
+     - ``engine-route-9``, routed, from its hand-off views
    * - ``ring_clk``
      - 4.0 ns, asynchronous to ``clk``
      - 10 ns
@@ -118,9 +118,10 @@ Clocks
      - ``unit-cells``, its tree alone at placement
 
 The engine's tree places the registers of all five blocks at the spine's
-mean arrival: in ``engine-route-7`` every slice's mean lay within 5.2 ps of it
-at SS and within 9.0 ps at FF, on the extracted trunk. Your tree must treat each clock pin as a sink with the
-insertion delay above at each corner, so that the page cache's and the
+mean arrival: in ``engine-route-9`` every slice's mean lay within 2.8 ps of it
+at SS and within 2.4 ps at FF, on the extracted wires after the ECO. Your
+tree must treat each clock pin as a sink with the insertion delay above at
+each corner, so that the page cache's and the
 transport's registers on the port paths are clocked at the engine's mean
 arrival. Any offset between them comes out of the port budgets below.
 
@@ -263,7 +264,7 @@ that it shifts.
 
 The synchronizers' flops stay out of the chains. The scan flush
 (``make scan-flush-engine``) shifted all twelve chains of the routed engine
-whole in ``engine-route-7``.
+whole in ``engine-route-9``.
 
 Reusing the slice
 -----------------

@@ -93,7 +93,7 @@ is this run's):
      - 2,056, -14.6 ps
 
 Every functional budget is now met in all four contexts. The 2,056 misses
-left are the slice outputs in shift mode, by 2.9 to 14.6 ps, unchanged: the
+left are the slice outputs in shift mode, by 11.1 to 14.6 ps, unchanged: the
 slice's revised shift budgets allow the engine at most 2,990 ps after
 ``north_rd_data`` and ``scan_out`` and 3,000 ps after ``south_out_data``,
 while the engine's locked limits give the chip 3,000 ps outside each engine

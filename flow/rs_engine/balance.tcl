@@ -77,7 +77,8 @@ proc balance_spine {} {
 # trunk or padding cell moves SS 2.6 to 3.6 times as far as FF. A smaller
 # driver over a slice's pin, or an SLVT one, moves its slice with other
 # ratios, and a padding buffer resized within SLVT moves FF further than SS
-# (BUFx12f to BUFx6f: 0.3 ps at SS, 0.7 at FF on engine-route-8's wires).
+# (the first one from BUFx6f to BUFx12f: 0.3 ps at SS, 0.7 at FF on
+# engine-route-8's wires).
 # A greedy search by single swaps stopped at 5.5 ps in a probe on those
 # wires, where two slices stood worst at once, so the swaps are chosen
 # together:
