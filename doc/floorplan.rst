@@ -316,8 +316,10 @@ Placement results
      - +12.07 ps
 
 The tree, routing and ECO of ``engine-route-7`` then brought setup to
-+0.29 ps and hold to +9.17 ps on the extracted wires; the run records
-``engine-route-5`` to ``engine-route-7`` give the stages between.
++0.29 ps and hold to +9.17 ps on the extracted wires, and the ECO of
+``engine-route-9``, with its clock balance by cell size, to +4.99 ps and
++9.24 ps at sign-off; the run records ``engine-route-5`` to
+``engine-route-9`` give the stages between.
 
 Checking the floorplan
 ----------------------
