@@ -76,8 +76,8 @@ def engine_views(folder, parasitics):
 # Files that the view steps leave beside the views
 EXTRAS = {
     "rs_slice.spef": "slice parasitics as extracted, which the per-corner files repeat",
-    "rs_slice.sdc": "functional constraints as read for the slice's timing views, with the clock port undriven: "
-                    "not the slice's constraint set",
+    "rs_slice.timing_views.sdc": "functional constraints as read for the slice's timing views, with the clock "
+                                 "port undriven: not the slice's constraint set",
     ".annotation.txt": "flat timing: drivers without parasitics",
     ".check_setup.txt": "flat timing: unclocked and unconstrained items (empty when there are none)",
     ".setup.rpt": "flat timing: worst setup paths at this corner",

@@ -57,11 +57,14 @@ set clock_file [open $views/rs_slice_$corner.clock w]
 puts $clock_file [format "mean_insertion_ps %.1f" [mean_clock_arrival clk]]
 close $clock_file
 
-# Write the constraints as read, with the reference register named, from
-# the slow session
+# Write the constraints as read for the timing models, with the reference
+# register named, from the slow session
+# They come from the copy without the clock port's driving cell, so the
+# name says that they belong to the timing views and are not the slice's
+# constraint set (rs_slice.func.sdc and rs_slice.shift.sdc are).
 if {$corner eq "ss"} {
-  write_sdc -no_timestamp $views/rs_slice.sdc
-  puts "views: wrote $views/rs_slice.sdc"
+  write_sdc -no_timestamp $views/rs_slice.timing_views.sdc
+  puts "views: wrote $views/rs_slice.timing_views.sdc"
 }
 
 # Write the timing model without derates, which the engine applies to the

@@ -118,9 +118,6 @@ figure):
   as the interface specification requires ("Surviving slice mutants"). The
   engine does not check that count when a pattern is written, so a pattern
   with an odd count would expose them.
-- The slice views' `rs_slice.sdc` is written from the copy of the SDC
-  without the clock port's driving cell, so it is not the slice's constraint
-  set; the manifest names the committed and the written SDC by mode instead.
 
 ## Layout of the repository
 
