@@ -78,6 +78,8 @@ EXTRAS = {
     "rs_slice.spef": "slice parasitics as extracted, which the per-corner files repeat",
     "rs_slice.timing_views.sdc": "functional constraints as read for the slice's timing views, with the clock "
                                  "port undriven: not the slice's constraint set",
+    ".clock": "slice registers' mean clock arrival from the clock pin at this corner, which the engine's tree "
+              "balances against",
     ".annotation.txt": "flat timing: drivers without parasitics",
     ".check_setup.txt": "flat timing: unclocked and unconstrained items (empty when there are none)",
     ".setup.rpt": "flat timing: worst setup paths at this corner",
