@@ -158,3 +158,11 @@ SIGNOFF PASS counts as signed off.
 
 `build/` may be a link to a cache folder; every stage is redone when the
 content of its inputs changes.
+
+Continuous integration runs `.ci/run`, which installs the Debian packages of
+any missing tool that `make ci` uses (Python 3 with PyYAML, make, g++,
+Verilator, Icarus Verilog, Yosys, gawk, diffutils, coreutils and time),
+fails with a message where OpenROAD, `signoff`, `$FLOW_HOME` or Yosys's
+`read_slang` is missing (no package registry carries them), and then runs
+`make ci`. It passes with an empty `HOME`. On a clean clone of commit
+`3fa0a22` at `JOBS=4` it took 1,683 s (28 minutes).
