@@ -12,7 +12,9 @@ The slice (``rs_slice``) can also be reused on its own, in any of the four
 contexts that it was closed for.
 
 Every figure names the run that gave it, so that a later run can replace
-it. The register files have a typical view only, so every timing, power and
+it. The release run ``release-2``, one ``make signoff`` from a clean
+checkout, repeats ``slice-route-8`` and ``engine-route-9``, so their figures
+below are also its figures. The register files have a typical view only, so every timing, power and
 drop figure that includes a slice is an estimate. The ports and their
 behaviour are specified in the interface specification, which this page does
 not repeat.

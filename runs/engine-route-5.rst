@@ -44,7 +44,7 @@ Flat timing of the views (``make views RUN=engine-route-5``):
    * - Functional, FF hold
      - -15.2 ps
      - +3.8 ps
-   * - Shift, SS setup / FF hold
+   * - Shift, SS hold / FF hold
      - +18.6 / +3.1 ps
      - +24.7 / +6.2 ps
    * - Budget margin

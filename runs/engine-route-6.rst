@@ -64,7 +64,7 @@ netlist and extracted SPEF:
    * - Functional, FF hold
      - +3.8 ps
      - +3.7 ps
-   * - Shift, SS setup / FF hold
+   * - Shift, SS hold / FF hold
      - +24.7 / +6.2 ps
      - +24.7 / +6.2 ps
    * - Budget margin

@@ -113,7 +113,7 @@ netlist and extracted SPEF:
    * - Functional, FF hold
      - +3.7 ps
      - +4.1 ps
-   * - Shift, SS setup / FF hold
+   * - Shift, SS hold / FF hold
      - +24.7 / +6.2 ps
      - +24.7 / +6.2 ps
    * - Budget margin

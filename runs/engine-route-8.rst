@@ -67,7 +67,7 @@ Flat timing and budgets
 
 Flat timing of the views (``make views RUN=engine-route-8``) is unchanged
 from ``engine-route-7``: functional setup +0.3 ps at SS and hold +4.1 ps at
-FF, shift +24.7 and +6.2 ps. The budget table (``doc/budget_table_after.rst``
+FF, shift hold +24.7 ps at SS and +6.2 ps at FF. The budget table (``doc/budget_table_after.rst``
 is this run's):
 
 .. list-table::

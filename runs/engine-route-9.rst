@@ -142,7 +142,7 @@ Flat timing of the views (``make views RUN=engine-route-9``, and again in
    * - Functional, FF hold
      - +4.1 ps
      - +6.2 ps
-   * - Shift, SS setup / FF hold
+   * - Shift, SS hold / FF hold
      - +24.7 / +6.2 ps
      - +24.7 / +6.2 ps
    * - Budget margin

@@ -89,7 +89,8 @@ ended with ``signoff: FAIL: target-checks``.
      - PASS, no unknown control output after reset, 3 runs
    * - Flat timing, four slice contexts
      - PASS: functional setup +0.3 ps at SS, hold +4.1 ps at FF; shift
-       +24.7 ps at SS, +6.2 ps at FF
+       hold +24.7 ps at SS, +6.2 ps at FF (shift setup met; its figure was not
+       copied into this record)
    * - Budget table
      - FAIL: budget margin -14.6 ps, 2,056 port timings outside the revised
        budgets, every one a slice output in shift mode

@@ -19,55 +19,54 @@ an estimate. The design is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-1` (repeats `slice-route-8`) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +5.0 ps, hold +9.2 ps; every group passes but LVS wells, which stands on its `tool:` row (SIGNOFF OPEN) | `engine-route-9` (`release-1`: setup +0.3 ps, hold +9.2 ps, the same verdict) |
-| Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode +24.7 ps at SS, +6.2 ps at FF | flat timing of `engine-route-9` with `slice-route-8` (`release-1`: +0.3, +4.1, +24.7, +6.2 ps) |
-| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-2` (repeats `slice-route-8`; `release-1` the same) |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +5.0 ps, hold +9.2 ps; every group passes but LVS wells, which stands on its `tool:` row (SIGNOFF OPEN) | `release-2` (repeats `engine-route-9`; `release-1`: setup +0.3 ps, hold +9.2 ps, the same verdict) |
+| Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-2` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
+| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.9 GB/s; a slot turns every 1,603 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
-| SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` on `engine-route-9`, `slice-route-8` |
+| SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` in `release-2` (repeats `engine-route-9`, `slice-route-8`) |
 | Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-8` |
-| Channels and strips | at most 10 um | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 544.752 x 149.580 um | `make target-channels` on `engine-route-7` |
+| Channels and strips | at most 10 um | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 544.752 x 149.580 um | `make target-channels` in `release-2` (the die and floorplan of `engine-route-7`) |
 | Static IR drop, slice share | at most 0.6% | 0.44% on VSS, 0.36% on VDD | `slice-route-8` |
 | Static IR drop, engine share | at most 1.4% | 0.55% on VDD, 0.52% on VSS, each slice loaded with its own run's 29.75 mW | `engine-route-9` |
-| Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` on `slice-route-8`, `engine-route-9` |
+| Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-2` (repeats `slice-route-8`, `engine-route-9`) |
 | Cells as placed | about 113,000 | 214,181 (4 x 39,743 + 55,209, port and repair buffers included, taps apart; 188,109 netlist cells), mostly the slice's two 256-bit buffers and the spine's 64-tag tables (not met) | `unit-cells`, the plan's "Cell count by unit" |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains (201 s, `release-1`), engine 12 chains, longest 3,279 (1,552 s, `engine-route-9`), both routed | `flow/checks/scan_flush.sh`, also in `make signoff` of `release-1` |
-| No unknown control output after reset | none | none of 11 | `make xcheck`, also in `release-1` |
+| Scan chains shift whole | every chain | slice 2 chains (160 s), engine 12 chains, longest 3,279 (1,294 s), both routed | `flow/checks/scan_flush.sh` in `make signoff` of `release-2` |
+| No unknown control output after reset | none | none of 11 | `make xcheck`, also in `release-2` |
 
 ## Status
 
-Release 1.0 is the release run `release-1`: one `make signoff` from a clean
-checkout of commit `b37cb71` into an empty build folder, in 5 hours 4
-minutes (run record "Release run: make signoff from a clean checkout"). It
-repeats runs `slice-route-8` and `engine-route-8`.
+Release 1.0.1 is the release run `release-2`: one `make signoff` from a
+clean checkout of commit `d06b799` into an empty build folder, in 5 hours 7
+minutes (run record "Release run: make signoff from a clean checkout of the current
+commit"). It repeats runs `slice-route-8` and `engine-route-9`: the same
+netlists, sign-off figures, flat timing and budget table. The figures above
+come from it, or from the runs that it repeats, whose records hold more
+detail. Later commits add records and documents only.
 
-After the release, commit `f6bdc2d` changed the engine's ECO stage alone: its
-clock balance now chooses the size and flavor of each slice's clock driver
-and of the spine's padding together. Run `engine-route-9` went from the ECO
-of `engine-route-8`'s routed database at that commit (run record "Engine ECO
-balance by driver and padding size"), and the engine's figures above come
-from it, with the slice's from `slice-route-8` (`engine-route-7` for the
-channels, whose die and floorplan the later runs keep). It brought every
+Release 1.0 was the release run `release-1` at commit `b37cb71`, which
+repeated `slice-route-8` and `engine-route-8` (run record "Release run:
+make signoff from a clean checkout"). Commit `f6bdc2d` then changed the
+engine's ECO stage alone: its clock balance chooses the size and flavor of
+each slice's clock driver and of the spine's padding together (run record
+"Engine ECO balance by driver and padding size"). That brought every
 slice's registers within 2.8 ps of the spine's mean arrival at SS and 2.4 ps
 at FF (9.0 ps at FF before), engine setup from +0.3 to +5.0 ps and flat
-setup from +0.3 to +3.9 ps, with the same sign-off verdicts. It has not been
-through a release run: no `make signoff` from a clean checkout of the
-current commit was run. Later commits add records
-and documents only. The RTL was frozen at commit `a9951e7` (see the plan's
-"RTL freeze"); four changes were made after it, each from a report, and the
-plan lists them.
+setup from +0.3 to +3.9 ps, with the same sign-off verdicts. The RTL was
+frozen at commit `a9951e7` (see the plan's "RTL freeze"); four changes were
+made after it, each from a report, and the plan lists them.
 
-**Release 1.0 is not signed off, nor is `engine-route-9`.** The slice gives
+**Release 1.0.1 is not signed off, nor was release 1.0.** The slice gives
 SIGNOFF PASS. The engine gives SIGNOFF OPEN, because its LVS wells item
 stands on a `tool:` row, and the project's budget table fails in shift mode,
-so `make signoff` ended with `signoff: FAIL: target-checks` in `release-1`
-and `signoff run --release` was not run. Both misses are described below and
-stand in `signoff/pending`.
+so `make signoff` ended with `signoff: FAIL: target-checks` in `release-2`
+as in `release-1`, and `signoff run --release` was not run. Both misses are
+described below and stand in `signoff/pending`.
 
 Closed: the specification and review table, the reference model and the two
 Murphi models (`make model`), the RTL at full size, the testbench with all
@@ -77,9 +76,9 @@ both modes at both levels with the slice budgets revised once, both levels
 routed to GDS through their own stages with their ECOs, the hand-off views
 of both levels with their manifest (`make views`), the integration notes,
 and the scan flush, four-state reset, flat timing and target scripts. The
-slice signs off (SIGNOFF PASS, 29 groups in `release-1`). Every sign-off
+slice signs off (SIGNOFF PASS, 29 groups in `release-2` and `release-1`). Every sign-off
 group of the engine passes but LVS wells, which stands on a `tool:` row, so
-its verdict is SIGNOFF OPEN (`release-1` and `engine-route-9`). The slices'
+its verdict is SIGNOFF OPEN (`release-2`, `engine-route-9` and `release-1`). The slices'
 registers stand within 5 ps of the spine's mean arrival at both corners. Flat timing meets setup and hold in both modes in all four
 slice contexts.
 
@@ -87,7 +86,7 @@ Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
 - The slice port budgets miss 2,056 times, worst by 14.0 ps
-  (`engine-route-9`; 14.6 ps in `release-1`), all in shift mode: every slice
+  (`release-2` and `engine-route-9`; 14.6 ps in `release-1`), all in shift mode: every slice
   output misses its budget by 10.5 to 14.0 ps. The slice's budgets allow the engine at most
   2,990 ps after `north_rd_data` and `scan_out` and 3,000 ps after
   `south_out_data`, while the engine's limits give the chip 3,000 ps outside
@@ -105,7 +104,7 @@ figure):
   slice's own run, which passes wells on the same slice GDS, stands in.
 - The engine meets setup by 5.0 ps at the engine and 3.9 ps flat
   (`south_in_valid` into the reply parser's array word select,
-  `engine-route-9`), with little margin left; `release-1` met it by 0.3 ps.
+  `release-2` and `engine-route-9`), with little margin left; `release-1` met it by 0.3 ps.
 - The engine is about twice the planned cell count (run record "Cell
   counts by unit on the current RTL" and the plan's "Cell count by unit").
 - Sustained degraded reads reach 40.9 GB/s at a 1,500-cycle round trip
