@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 JOBS ?= 8
 
-.PHONY: all ci ci-function ci-unit ci-flow ci-early cases test-model mutant-proof views signoff signoff-slice signoff-engine
+.PHONY: all ci ci-function ci-unit ci-flow ci-engine-check ci-early ci-slice-early ci-engine-early cases test-model mutant-proof views signoff signoff-slice signoff-engine
 
 all: views
 
@@ -31,9 +31,10 @@ mutant-proof:
 	  --single-step $(MUTANT_SINGLE_STEP) --only '$(MUTANT_ONLY)'
 
 # Bench, mutants and lock at each level
+JOBS_FUNCTION ?= $(JOBS)
 ci-function:
-	signoff run signoff/rs_engine.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/ci/engine-function
-	signoff run signoff/rs_slice.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/ci/slice-function
+	signoff run signoff/rs_engine.toml --only lock,design,bench,mutants,coverage -j $(JOBS_FUNCTION) --out build/ci/engine-function
+	signoff run signoff/rs_slice.toml --only lock,design,bench,mutants,coverage -j $(JOBS_FUNCTION) --out build/ci/slice-function
 
 # Unit benches of the ring node, crossing and register file, and of the
 # slices' reset at release
@@ -59,17 +60,28 @@ ci-unit:
 
 # Both levels through placement, with their target checks
 # The engine is placed against views of the placed slice, so that CI does
-# not wait for the slice's routing.
-ci-flow: slice-check
+# not wait for the slice's routing. Its sub-make reads the slice's stages
+# only once the slice is placed, so the two checks can run side by side.
+ci-flow: slice-check ci-engine-check
+
+ci-engine-check: $(SLICE_BUILD)/5_place.odb
 	$(MAKE) --no-print-directory engine-check ENGINE_SLICE_STAGE=placed
 
 # Constraints and taps before routing, every level
-ci-early: ci-flow
+ci-early: ci-slice-early ci-engine-early
+
+ci-slice-early: slice-check
 	signoff run signoff/rs_slice.toml --early build/rs_slice/5_place.odb -j $(JOBS) --out build/ci/slice-early
+
+ci-engine-early: ci-engine-check
 	signoff run signoff/rs_engine.toml --early build/rs_engine/5_place.odb -D slice_views=build/rs_slice/views-placed \
 	  -j $(JOBS) --out build/ci/engine-early
 
-ci: test-model ci-unit xcheck ci-function ci-flow ci-early
+# Run the function checks beside the flow, each step's output kept whole
+# The function checks take fewer threads, so that the two fit the machine.
+CI_FUNCTION_JOBS ?= 6
+ci: test-model ci-unit xcheck
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-early JOBS_FUNCTION=$(CI_FUNCTION_JOBS)
 	@echo "ci: every step passed"
 
 # Hand-off views of both levels, their flat timing and the manifest

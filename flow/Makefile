@@ -7,7 +7,9 @@ PLATFORM_COPY := $(SLICE_ROOT)/build/platform
 
 NUM_CORES ?= 8
 OPENROAD  ?= openroad
-ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The flow's own steps are not safe to run in parallel (synthesis reads a
+# file that another step is still writing), so its make runs one job.
+ORFS_MAKE := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 
 # The platform resets DONT_USE_CELLS, so the list goes on make's command line.
 # DFFHQx4 has no scan twin, and flops must map to DFFHQN to be swapped to SDFH.

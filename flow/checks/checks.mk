@@ -44,7 +44,7 @@ cell-growth:
 UNITS_BUILD := $(CHECKS_ROOT)/build/units
 UNITS_SLICE := rs_slice_lanes rs_north_queue rs_south_buffer stripe_ram
 UNITS_THREADS ?= 2
-UNITS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base \
+UNITS_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base \
   NUM_CORES=$(UNITS_THREADS) SYNTH_HIERARCHICAL=1
 UNITS_SLICE_ORFS = $(UNITS_ORFS) DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(UNITS_BUILD)/rs_slice \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' SYNTH_MINIMUM_KEEP_SIZE=1000000000 SYNTH_KEEP_MODULES='$(UNITS_SLICE)'

@@ -21,7 +21,7 @@ endif
 # Yosys maps flops to DFFHQx4, which has no scan twin, and the platform
 # resets DONT_USE_CELLS, so the list goes on make's command line.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ENGINE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ENGINE_ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk WORK_HOME=$(ENGINE_BUILD) FLOW_VARIANT=base \
   NUM_CORES=$(ENGINE_THREADS) SDC_FILE=$(ENGINE_SDC) DONT_USE_CELLS='$(ENGINE_DONT_USE)'
 
