@@ -163,5 +163,7 @@ any missing tool that `make ci` uses (Python 3 with PyYAML, make, g++,
 Verilator, Icarus Verilog, Yosys, gawk, diffutils, coreutils and time),
 fails with a message where OpenROAD, `signoff`, `$FLOW_HOME` or Yosys's
 `read_slang` is missing (no package registry carries them), and then runs
-`make ci`. It passes with an empty `HOME`. On a clean clone of commit
-`3fa0a22` at `JOBS=4` it took 1,683 s (28 minutes).
+`make ci`, which runs the bench, mutant and coverage checks beside the flow
+(`CI_FUNCTION_JOBS`, six threads, beside the flow's eight). It passes with an
+empty `HOME`. On a clean clone of commit `d0b9f91` it took 1,074 s (18
+minutes) on a machine of 15 cores.
