@@ -47,7 +47,9 @@ minutes (run record "Release run: make signoff from a clean checkout of the curr
 commit"). It repeats runs `slice-route-8` and `engine-route-9`: the same
 netlists, sign-off figures, flat timing and budget table. The figures above
 come from it, or from the runs that it repeats, whose records hold more
-detail. Later commits add records and documents only.
+detail. Later commits add records and documents, and let `make ci` run its
+steps side by side, for which the flow's own make is held to one job, as it
+always ran under a serial `make`. No stage's inputs changed.
 
 Release 1.0 was the release run `release-1` at commit `b37cb71`, which
 repeated `slice-route-8` and `engine-route-8` (run record "Release run:
