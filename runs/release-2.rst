@@ -55,9 +55,28 @@ The slice signs off. Every group of the engine that applies passes,
 tried again with signoff 1.6d and flags the same 2,316 n-wells inside the
 four slice instances as every engine run since ``engine-route-3``; it stays
 on its ``tool:`` row in ``signoff/pending``. The engine is therefore not
-signed off, and ``signoff run --release`` was not run. Both ``record``
+signed off, and ``signoff run --release`` was not run on it. Both ``record``
 checks compare the main figures with ``runs/signoff.csv``, which holds
 ``engine-route-9``'s and ``slice-route-8``'s, and pass: no figure moved.
+
+Release bars of the slice
+-------------------------
+
+After the run, ``signoff run signoff/rs_slice.toml --release -j 8`` was run
+on this run's slice databases in the same checkout, with its own output
+folder. The slice passes the release bars, with the same figures as its
+sign-off run above, in 12.1 minutes (727 s)::
+
+    PASS  slack        36 of 36 items passed, 100 s
+    PASS  lvs          7 of 7 items passed, 170 s
+    PASS  drc          3 of 3 items passed, 647 s
+    PASS  mutants      2 of 2 items passed, 727 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report's release field is true. The engine's LVS group alone was also
+run again on this run's engine databases with signoff 1.6d
+(``--only lvs``, 675 s) and flagged the same 2,316 n-wells.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -194,7 +213,8 @@ What failed or went unchecked
   below the 3,000 ps that the engine's locked limits give the chip after each
   engine output in shift. Neither figure was changed. Every functional budget
   is met in all four contexts.
-- ``signoff run --release`` was not run, since the engine does not pass.
+- ``signoff run --release`` was not run on the engine, since it does not
+  pass. The slice passes it.
 - The register file has a typical view only, so every timing, power and drop
   figure that includes a slice is an estimate.
 - DRC ran on 165 of the engine's 825 windows, as the tool draws them, and

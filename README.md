@@ -19,7 +19,7 @@ an estimate. The design is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-2` (repeats `slice-route-8`; `release-1` the same) |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS, release bars too | `release-2` (repeats `slice-route-8`; `release-1` the same) |
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +5.0 ps, hold +9.2 ps; every group passes but LVS wells, which stands on its `tool:` row (SIGNOFF OPEN) | `release-2` (repeats `engine-route-9`; `release-1`: setup +0.3 ps, hold +9.2 ps, the same verdict) |
 | Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-2` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
@@ -67,7 +67,8 @@ made after it, each from a report, and the plan lists them.
 SIGNOFF PASS. The engine gives SIGNOFF OPEN, because its LVS wells item
 stands on a `tool:` row, and the project's budget table fails in shift mode,
 so `make signoff` ended with `signoff: FAIL: target-checks` in `release-2`
-as in `release-1`, and `signoff run --release` was not run. Both misses are
+as in `release-1`, and `signoff run --release` was run on the slice alone,
+which passes its release bars on `release-2`'s databases. Both misses are
 described below and stand in `signoff/pending`.
 
 Closed: the specification and review table, the reference model and the two
