@@ -76,7 +76,10 @@ sign-off run above, in 12.1 minutes (727 s)::
 
 The report's release field is true. The engine's LVS group alone was also
 run again on this run's engine databases with signoff 1.6d
-(``--only lvs``, 675 s) and flagged the same 2,316 n-wells.
+(``--only lvs``, 675 s) and flagged the same 2,316 n-wells. A later try
+on the same databases, with the same signoff 1.6d, took 467 s and gave the
+same item and the note "traced to their pins, and not checked inside:
+rs_slice".
 
 .. list-table:: Sign-off figures
    :header-rows: 1
