@@ -59,3 +59,5 @@ engine-route-9/signoff,6_final,0.004987,0.0,0.00924,,0,,64213
 release-2/rs_slice-signoff,6_final,0.01043,0.0,0.006151,,0,,
 release-2/rs_engine-signoff,6_final,0.004987,0.0,0.00924,,0,,
 release-2/rs_slice-release,6_final,0.01043,0.0,0.006151,,0,,
+release-3/rs_slice-signoff,6_final,0.01043,0.0,0.006151,,0,,
+release-3/rs_engine-signoff,6_final,0.004987,0.0,0.00924,,0,,

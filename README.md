@@ -49,7 +49,11 @@ netlists, sign-off figures, flat timing and budget table. The figures above
 come from it, or from the runs that it repeats, whose records hold more
 detail. Later commits add records and documents, and let `make ci` run its
 steps side by side, for which the flow's own make is held to one job, as it
-always ran under a serial `make`. No stage's inputs changed.
+always ran under a serial `make`. No stage's inputs changed: run
+`release-3`, one `make signoff` from a clean checkout of commit `dadbfe2`
+(4 hours 47 minutes), gave the same layouts, netlists, sign-off figures,
+verdicts and budget table (run record "Repeat of the release run at the
+current scripts").
 
 Release 1.0 was the release run `release-1` at commit `b37cb71`, which
 repeated `slice-route-8` and `engine-route-8` (run record "Release run:
