@@ -93,9 +93,12 @@ foreach inst $macros {
 }
 
 # Cut rows at the halos and insert taps
+# The tap is the engine's RVT master. Sign-off of the assembled engine takes
+# only the top's tap master for a tap, inside the merged slices too, and left
+# every slice n-well untapped while the slice used the LVT tap.
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_L \
-  -endcap_master TAPCELL_ASAP7_75t_L \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo \
   -halo_width_y $halo
 
