@@ -308,8 +308,8 @@ views of run ``engine-route-9`` with ``slice-route-8`` (``make views``), each
 level's netlist and extracted SPEF. Flat timing met setup (+3.9 ps at SS)
 and hold (+6.2 ps at FF) in functional mode, and both in scan shift mode
 (setup +701.5 ps at SS in ``release-2``, hold +6.2 ps at FF). 2,056 port timings lie outside the revised budgets, by
-14.0 ps at worst, all in shift mode. The release run ``release-2``, a
-clean build of the current commit, wrote the same table. The release run
+14.0 ps at worst, all in shift mode. The release runs ``release-2`` and
+``release-4``, clean builds, wrote the same table. The release run
 ``release-1`` and ``engine-route-8`` before it gave the same misses, by
 14.6 ps at worst.
 

@@ -12,7 +12,7 @@ The slice (``rs_slice``) can also be reused on its own, in any of the four
 contexts that it was closed for.
 
 Every figure names the run that gave it, so that a later run can replace
-it. The release run ``release-2``, one ``make signoff`` from a clean
+it. The release run ``release-4``, one ``make signoff`` from a clean
 checkout, repeats ``slice-route-8`` and ``engine-route-9``, so their figures
 below are also its figures. The register files have a typical view only, so every timing, power and
 drop figure that includes a slice is an estimate. The ports and their
@@ -331,6 +331,12 @@ slice width less 0.024 um is a multiple of 0.048 um. With the width of
 stripes from M7, and keep your own rows and rails one row clear of the
 slice's north and south edges, where a shared rail would lie on the slice's
 M1 and M2 obstruction.
+
+The slice's rows hold ``TAPCELL_ASAP7_75t_R`` taps, 25 um apart. Tap your
+own rows with the same master. The parent's LVS wells item in sign-off takes
+only the parent's own tap master for a tap, inside the slice too, and it
+flagged every slice n-well while the slice held LVT taps (run record
+"Engine LVS wells: one tap master at both levels").
 
 The clock pin (``clk``, on the north edge at x = 53.724 um in
 ``unit-cells``) sees the slice's

@@ -15,65 +15,62 @@ flat spine, in the top level `rs_engine`.
 The figures come from the runs named, at SS with 5% OCV and 30 ps setup
 uncertainty, hold at FF with 8 ps, scan flops and clock gates. The register
 file has a typical view only, so every slice timing, power and drop figure is
-an estimate. The design is not signed off.
+an estimate. Both levels give SIGNOFF PASS, but the design is not signed off,
+because the budget table misses in shift mode (see "Status").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS, release bars too | `release-2` (repeats `slice-route-8`; `release-1` the same) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +5.0 ps, hold +9.2 ps; every group passes but LVS wells, which stands on its `tool:` row (SIGNOFF OPEN) | `release-2` (repeats `engine-route-9`; `release-1`: setup +0.3 ps, hold +9.2 ps, the same verdict) |
-| Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-2` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
-| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-4` (repeats `slice-route-8`; `release-2` the same, and the release bars pass on its databases) |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +5.0 ps, hold +9.2 ps; SIGNOFF PASS | `release-4` (repeats `engine-route-9`, whose runs gave SIGNOFF OPEN on LVS wells with the slice's former taps) |
+| Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-4` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
+| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-4`, `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
 | Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.9 GB/s; a slot turns every 1,603 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
-| SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` in `release-2` (repeats `engine-route-9`, `slice-route-8`) |
+| SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` in `release-4` (repeats `engine-route-9`, `slice-route-8`) |
 | Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-8` |
-| Channels and strips | at most 10 um | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 544.752 x 149.580 um | `make target-channels` in `release-2` (the die and floorplan of `engine-route-7`) |
+| Channels and strips | at most 10 um | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 544.752 x 149.580 um | `make target-channels` in `release-4` (the die and floorplan of `engine-route-7`) |
 | Static IR drop, slice share | at most 0.6% | 0.44% on VSS, 0.36% on VDD | `slice-route-8` |
 | Static IR drop, engine share | at most 1.4% | 0.55% on VDD, 0.52% on VSS, each slice loaded with its own run's 29.75 mW | `engine-route-9` |
-| Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-2` (repeats `slice-route-8`, `engine-route-9`) |
+| Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-4` (repeats `slice-route-8`, `engine-route-9`) |
 | Cells as placed | about 113,000 | 214,181 (4 x 39,743 + 55,209, port and repair buffers included, taps apart; 188,109 netlist cells), mostly the slice's two 256-bit buffers and the spine's 64-tag tables (not met) | `unit-cells`, the plan's "Cell count by unit" |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains (160 s), engine 12 chains, longest 3,279 (1,294 s), both routed | `flow/checks/scan_flush.sh` in `make signoff` of `release-2` |
-| No unknown control output after reset | none | none of 11 | `make xcheck`, also in `release-2` |
+| Scan chains shift whole | every chain | slice 2 chains (184 s), engine 12 chains, longest 3,279 (1,662 s), both routed | `flow/checks/scan_flush.sh` in `make signoff` of `release-4` |
+| No unknown control output after reset | none | none of 11 | `make xcheck`, also in `release-4` |
 
 ## Status
 
-Release 1.0.1 is the release run `release-2`: one `make signoff` from a
-clean checkout of commit `d06b799` into an empty build folder, in 5 hours 7
-minutes (run record "Release run: make signoff from a clean checkout of the current
-commit"). It repeats runs `slice-route-8` and `engine-route-9`: the same
-netlists, sign-off figures, flat timing and budget table. The figures above
-come from it, or from the runs that it repeats, whose records hold more
-detail. Later commits add records and documents, and let `make ci` run its
-steps side by side, for which the flow's own make is held to one job, as it
-always ran under a serial `make`. No stage's inputs changed: run
-`release-3`, one `make signoff` from a clean checkout of commit `dadbfe2`
-(4 hours 47 minutes), gave the same layouts, netlists, sign-off figures,
-verdicts and budget table (run record "Repeat of the release run at the
-current scripts").
+Release 1.0.2 is the release run `release-4`: one `make signoff` from a
+clean checkout of commit `183c6b9` into an empty build folder, in 6 hours 2 minutes
+(run record "Release run with one tap master: make signoff from a clean
+checkout"). Both levels give SIGNOFF PASS. That commit changed only the
+slice's tap cell, to the engine's RVT master, which cleared the engine's LVS
+wells item (run record "Engine LVS wells: one tap master at both levels").
+The layouts differ from those of `release-2`, which repeated
+`slice-route-8` and `engine-route-9`, only in the slices' tap and fill
+masters, and the sign-off figures, flat timing and budget table are the
+same. The figures above come from it, or from the
+runs that it repeats, whose records hold more detail.
 
-Release 1.0 was the release run `release-1` at commit `b37cb71`, which
-repeated `slice-route-8` and `engine-route-8` (run record "Release run:
-make signoff from a clean checkout"). Commit `f6bdc2d` then changed the
-engine's ECO stage alone: its clock balance chooses the size and flavor of
-each slice's clock driver and of the spine's padding together (run record
-"Engine ECO balance by driver and padding size"). That brought every
-slice's registers within 2.8 ps of the spine's mean arrival at SS and 2.4 ps
-at FF (9.0 ps at FF before), engine setup from +0.3 to +5.0 ps and flat
-setup from +0.3 to +3.9 ps, with the same sign-off verdicts. The RTL was
-frozen at commit `a9951e7` (see the plan's "RTL freeze"); four changes were
-made after it, each from a report, and the plan lists them.
+**The design is not signed off.** The project's budget table fails in shift
+mode, so `make signoff` ended with `signoff: FAIL: target-checks`. The miss
+is described below and stands in `signoff/pending`.
 
-**Release 1.0.1 is not signed off, nor was release 1.0.** The slice gives
-SIGNOFF PASS. The engine gives SIGNOFF OPEN, because its LVS wells item
-stands on a `tool:` row, and the project's budget table fails in shift mode,
-so `make signoff` ended with `signoff: FAIL: target-checks` in `release-2`
-as in `release-1`, and `signoff run --release` was run on the slice alone,
-which passes its release bars on `release-2`'s databases. Both misses are
-described below and stand in `signoff/pending`.
+Release 1.0.1 was the release run `release-2` at commit `d06b799`, and
+release 1.0 the release run `release-1` at commit `b37cb71`, which
+repeated `slice-route-8` and `engine-route-8`. In both, the engine gave
+SIGNOFF OPEN on its LVS wells item, then held on a `tool:` row, and the
+slice passed its release bars on `release-2`'s databases. Commit `f6bdc2d`,
+between them, changed the engine's ECO stage alone: its clock balance
+chooses the size and flavor of each slice's clock driver and of the spine's
+padding together (run record "Engine ECO balance by driver and padding
+size"). That brought every slice's registers within 2.8 ps of the spine's
+mean arrival at SS and 2.4 ps at FF (9.0 ps at FF before), engine setup from
++0.3 to +5.0 ps and flat setup from +0.3 to +3.9 ps. The RTL was frozen at
+commit `a9951e7` (see the plan's "RTL freeze"); four changes were made after
+it, each from a report, and the plan lists them.
 
 Closed: the specification and review table, the reference model and the two
 Murphi models (`make model`), the RTL at full size, the testbench with all
@@ -83,17 +80,15 @@ both modes at both levels with the slice budgets revised once, both levels
 routed to GDS through their own stages with their ECOs, the hand-off views
 of both levels with their manifest (`make views`), the integration notes,
 and the scan flush, four-state reset, flat timing and target scripts. The
-slice signs off (SIGNOFF PASS, 29 groups in `release-2` and `release-1`). Every sign-off
-group of the engine passes but LVS wells, which stands on a `tool:` row, so
-its verdict is SIGNOFF OPEN (`release-2`, `engine-route-9` and `release-1`). The slices'
-registers stand within 5 ps of the spine's mean arrival at both corners. Flat timing meets setup and hold in both modes in all four
-slice contexts.
+slice and the engine both give SIGNOFF PASS in `release-4`. The slices'
+registers stand within 5 ps of the spine's mean arrival at both corners.
+Flat timing meets setup and hold in both modes in all four slice contexts.
 
 Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
 - The slice port budgets miss 2,056 times, worst by 14.0 ps
-  (`release-2` and `engine-route-9`; 14.6 ps in `release-1`), all in shift mode: every slice
+  (`release-4`, `release-2` and `engine-route-9`; 14.6 ps in `release-1`), all in shift mode: every slice
   output misses its budget by 10.5 to 14.0 ps. The slice's budgets allow the engine at most
   2,990 ps after `north_rd_data` and `scan_out` and 3,000 ps after
   `south_out_data`, while the engine's limits give the chip 3,000 ps outside
@@ -104,14 +99,9 @@ figure):
   functional budget is met in all four contexts (run records "Engine ECO
   held to the slice port budgets" and "Engine second ECO round by cell
   flavor").
-- The engine's LVS wells item flags every n-well of the four slices, mirrored
-  or not, while the command leaves the slice's own taps out as not checked
-  inside; tried again on every engine run since `engine-route-3` with the
-  same result. This stands as a `tool:` row in `signoff/pending`. The
-  slice's own run, which passes wells on the same slice GDS, stands in.
 - The engine meets setup by 5.0 ps at the engine and 3.9 ps flat
   (`south_in_valid` into the reply parser's array word select,
-  `release-2` and `engine-route-9`), with little margin left; `release-1` met it by 0.3 ps.
+  `release-4`, `release-2` and `engine-route-9`), with little margin left; `release-1` met it by 0.3 ps.
 - The engine is about twice the planned cell count (run record "Cell
   counts by unit on the current RTL" and the plan's "Cell count by unit").
 - Sustained degraded reads reach 40.9 GB/s at a 1,500-cycle round trip
