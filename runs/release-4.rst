@@ -84,6 +84,23 @@ them, for the first time. Every figure that ``record`` compares with
      - 12.5 min (mutants last, at 750 s)
      - 66.0 min (DRC 2,397 s)
 
+Release bars of the engine
+--------------------------
+
+After the engine's sign-off run, ``signoff run signoff/rs_engine.toml
+--release -j 8`` was run on this run's databases in the same checkout, with
+its own output folder. The engine passes the release bars with the same
+figures, in 72.9 minutes (4,371 s), and the report's release field is
+true::
+
+    PASS  lvs          7 of 7 items passed, 923 s
+    PASS  mutants      2 of 2 items passed, 2358 s
+    PASS  drc          3 of 3 items passed, 2716 s
+    PASS  clocks       16 of 16 items passed, 4367 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rs_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Own scripts
 -----------
 
@@ -134,9 +151,7 @@ What failed or went unchecked
   ``signoff: FAIL: target-checks``, and the design is not signed off.
 - ``signoff run --release`` is not part of ``make signoff``. It was not run
   on this run's slice, whose layout differs from ``release-2``'s, on which
-  the slice passes its release bars, only in its tap and fill masters. It was
-  started on this run's engine after the engine's sign-off run and had not
-  finished when this record was written.
+  the slice passes its release bars, only in its tap and fill masters.
 - The register file has a typical view only, so every timing, power and drop
   figure that includes a slice is an estimate.
 - DRC ran on 36 of the slice's 168 windows and 165 of the engine's 825, as
