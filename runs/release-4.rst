@@ -84,14 +84,18 @@ them, for the first time. Every figure that ``record`` compares with
      - 12.5 min (mutants last, at 750 s)
      - 66.0 min (DRC 2,397 s)
 
-Release bars of the engine
---------------------------
+Release bars
+------------
 
-After the engine's sign-off run, ``signoff run signoff/rs_engine.toml
---release -j 8`` was run on this run's databases in the same checkout, with
-its own output folder. The engine passes the release bars with the same
-figures, in 72.9 minutes (4,371 s), and the report's release field is
-true::
+``signoff run --release`` is not part of ``make signoff``. After the
+engine's sign-off run, ``signoff run signoff/rs_engine.toml --release -j 8``
+was run on this run's databases in the same checkout, with its own output
+folder, and then the same for ``rs_slice``. Both levels pass the release
+bars with the same figures, and each report's release field is true. The
+slice took 11.7 minutes (mutants last, at 704 s), the engine 72.9 minutes
+(4,371 s)::
+
+    SIGNOFF PASS rs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
     PASS  lvs          7 of 7 items passed, 923 s
     PASS  mutants      2 of 2 items passed, 2358 s
@@ -149,9 +153,6 @@ What failed or went unchecked
   engine output in shift. Neither figure was changed. Every functional budget
   is met in all four contexts. ``make signoff`` therefore ended with
   ``signoff: FAIL: target-checks``, and the design is not signed off.
-- ``signoff run --release`` is not part of ``make signoff``. It was not run
-  on this run's slice, whose layout differs from ``release-2``'s, on which
-  the slice passes its release bars, only in its tap and fill masters.
 - The register file has a typical view only, so every timing, power and drop
   figure that includes a slice is an estimate.
 - DRC ran on 36 of the slice's 168 windows and 165 of the engine's 825, as

@@ -66,3 +66,4 @@ engine-lvs-wells/lvs-rvt-taps,lvs,,,,,,,
 release-4/rs_slice-signoff,6_final,0.01043,0.0,0.006151,,0,,
 release-4/rs_engine-signoff,6_final,0.004987,0.0,0.00924,,0,,
 release-4/rs_engine-release,6_final,0.004987,0.0,0.00924,,0,,
+release-4/rs_slice-release,6_final,0.01043,0.0,0.006151,,0,,

@@ -20,7 +20,7 @@ because the budget table misses in shift mode (see "Status").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-4` (repeats `slice-route-8`; `release-2` the same, and the release bars pass on its databases) |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS, release bars too | `release-4` (repeats `slice-route-8`; `release-2` the same) |
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +5.0 ps, hold +9.2 ps; SIGNOFF PASS, release bars too | `release-4` (repeats `engine-route-9`, whose runs gave SIGNOFF OPEN on LVS wells with the slice's former taps) |
 | Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-4` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-4`, `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
@@ -45,8 +45,8 @@ because the budget table misses in shift mode (see "Status").
 Release 1.0.2 is the release run `release-4`: one `make signoff` from a
 clean checkout of commit `183c6b9` into an empty build folder, in 6 hours 2 minutes
 (run record "Release run with one tap master: make signoff from a clean
-checkout"). Both levels give SIGNOFF PASS, and the engine passes the
-release bars (`signoff run --release`) on this run's databases. That commit changed only the
+checkout"). Both levels give SIGNOFF PASS, and both pass the release bars
+(`signoff run --release`) on this run's databases. That commit changed only the
 slice's tap cell, to the engine's RVT master, which cleared the engine's LVS
 wells item (run record "Engine LVS wells: one tap master at both levels").
 The layouts differ from those of `release-2`, which repeated
