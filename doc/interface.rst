@@ -13,7 +13,9 @@ Conventions
 
 Every port is synchronous to ``clk`` unless its table says otherwise. A transfer
 on a valid/ready pair takes place in a cycle in which both are high. Outputs are
-driven from registers. A bus of 1024 bits carries byte ``i`` of a beat in bits
+driven from registers. An offer on an input (``north_cmd_valid``,
+``north_wr_valid`` or ``north_query_valid`` with its data) may be withdrawn or
+changed until it is taken. A bus of 1024 bits carries byte ``i`` of a beat in bits
 ``8i+7`` to ``8i``, and slice ``k`` of the engine carries bits ``256k+255`` to
 ``256k``.
 
@@ -94,6 +96,9 @@ node and keeps ``ring_out_valid`` low; the core domain keeps its registers and
 its traffic. An access that had already reached the core domain may still be
 made. Ring messages received during the ring reset are dropped.
 
+``ring_clk`` may also stop outside a ring reset. Ring messages then wait, and the
+core keeps its registers and its traffic.
+
 ``rst_n`` is shared with the engine-facing link logic of the page cache and of
 the transport. Because each side releases it through its own synchronizers, the
 south link uses ready signals (see the south port) so that no credit is granted
@@ -143,18 +148,28 @@ Each command carries one of 64 page-cache tags. A tag is busy from the
 acceptance of its write, read or degraded read until the engine reports it done
 on ``north_done``. A write, read or degraded read that names a busy tag is
 refused, as is an unknown opcode: it is accepted and reported done at once with
-status 3, and has no other effect.
+status 3 (in the cycle that "North port: scoreboard and completion" gives), and
+has no other effect.
 
 A write and a degraded read each take one of the 16 page slots. A read takes no
 slot, and up to 64 commands can be busy.
 
 The engine holds at most one accepted command that cannot go on yet, and keeps
 ``north_cmd_ready`` low while it holds one. A write or degraded read cannot go on
-without a free slot, a read or degraded read without room in the request queue,
-and a cancel while an earlier cancel is unfinished. So one
+without a free slot, a write, read or degraded read without room in the request
+queue, and a cancel while an earlier cancel is unfinished. A held cancel goes on
+at least one cycle before the earlier cancel is reported done, so its own
+completion can come first. So one
 command more than the free slots can be accepted, and it waits inside the
 engine with the commands behind it waiting at the port. ``north_cmd_ready``
 rises again at most two cycles after the resource is freed.
+
+The request queue has 64 entries. Every accepted write, read and degraded read
+takes one, and entries are freed in command order: a write's once it has sent
+its last parity beat, a read's once it starts sending its requests, and a
+cancelled read's when its turn comes. For example, reads cancelled behind a
+write whose data has not come keep their entries, and a later write can then
+wait at the port with slots free.
 
 Commands take effect in the order accepted. A read or degraded read sends no
 request until every write accepted before it has sent its last parity beat, so
@@ -176,7 +191,14 @@ more of its requests are sent, every later reply for it is dropped, its slot is
 freed with a new generation, and the tag is reported done with status 1 once
 every beat of the tag already in the north queue or on its way there has left.
 This one completion stands for both the read and the cancel. On any other tag a
-cancel is reported done at once with status 2.
+cancel is reported done at once with status 2, in the same cycle as a refused
+command.
+
+A cancel accepted in or after the cycle in which the read's last line leaves, or
+a held cancel that goes on after it, finds nothing to cancel. The read is then
+reported done with status 0 and the cancel with status 2, in either order,
+although the tag was still busy when the cancel was accepted. The page cache
+reuses the tag once both completions are reported.
 
 North port: write beats
 -----------------------
@@ -233,8 +255,10 @@ North port: read beats
      - Line of the page
 
 Read beats of different tags interleave, and the lines of one page come in any
-order, each exactly once. Rebuilt lines of a degraded read leave ahead of lines
-passed through. ``north_rd_ready`` can stay low for any length of time; the
+order, each exactly once. Rebuilt lines and lines passed through of a degraded
+read leave in no fixed order; only the latency given below is guaranteed.
+While ``north_rd_ready`` is low, ``north_rd_valid`` stays high once raised, and
+the beat's tag, line and data hold. ``north_rd_ready`` can stay low for any length of time; the
 engine then stops taking replies from the south once its north queue is full.
 
 Without contention the rebuilt line of a word leaves at most 8 cycles after the
@@ -303,13 +327,36 @@ leaves.
      - Line leaves on ``north_rd`` (cycle 0)
      - 3
 
-A tag is reported done exactly once for each accepted command: a write when its
-last parity beat has left south, a read or degraded read in the cycle its last
-line leaves north, a cancel as described above, and a refused command at once.
-A tag's generation advances when its read or degraded read is reported done or
-cancelled, and a slot's when the slot is freed.
-Completions that meet leave one a cycle, in no fixed order. The page cache may
-reuse a tag in the cycle after it is reported done.
+A tag is reported done exactly once for each accepted command: a write after
+its last parity beat has left south, a read or degraded read after its last
+line has left north, a cancel as described above, and a refused command at
+once. Completions that meet leave one a cycle, in no fixed order. When no other
+completion meets it, ``north_done_valid`` is high in the cycle given below. The
+page cache may reuse a tag in the cycle after it is reported done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - From
+     - Done in cycle
+   * - Write
+     - Last parity beat leaves south (cycle 0)
+     - 2
+   * - Read or degraded read
+     - Last line leaves north (cycle 0)
+     - 2
+   * - Refused command, or cancel with nothing to cancel
+     - Command accepted (cycle 0)
+     - 3
+   * - Held cancel with nothing to cancel
+     - ``north_cmd_ready`` rises (cycle 0)
+     - 2
+
+A tag's generation advances when a write, read or degraded read on that tag is
+accepted, and a slot's when a write or degraded read takes the slot. A read, a
+write and a read on one tag therefore carry generations ``g`` and ``g + 2`` in
+their requests.
 
 South port: fragments out
 -------------------------
@@ -379,7 +426,7 @@ South port: fragments in
      - One credit granted in each cycle that it is high
    * - ``south_link_ready``
      - out
-     - The engine is out of reset and counts south output credits
+     - The engine is out of reset and counts south output credits; rises on the edge on which the engine leaves core reset, the sixth rising edge of ``clk`` after ``rst_n`` rises
    * - ``south_peer_ready``
      - in
      - The transport is out of reset and counts south input credits
@@ -474,8 +521,9 @@ the data.
 
 A request whose hop count is not 0 leaves the node with the count less one, and a
 response passes unchanged. Either leaves one cycle after it arrived, or three
-cycles after while the node is sending its own response. A third valid word in a
-row is dropped, and a lone word is passed on. A request with hop count 0 is taken by
+cycles after while the node is sending its own response. Every valid word after
+the second in a row is dropped. A lone word is passed on as a header, so a
+request leaves with its hop count less one. A request with hop count 0 is taken by
 the node, which makes the register access in the core domain and then sends a
 response with the same address, hop count 0, its status, and the register value
 (read) or the written data (write, also when refused) in the data word. The
@@ -483,7 +531,8 @@ response leaves after an idle output cycle in which nothing is being forwarded,
 so under back-to-back traffic it waits until the ring is quiet. A request with
 hop count 0 and no data word is dropped without a response. The ring master
 keeps one message in flight. A request for the node that arrives while it holds another is
-returned in its place as a busy response.
+returned in its place as a busy response, which carries the request's own data
+word.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -520,7 +569,8 @@ returned in its place as a busy response.
 A write to an entry's ``COEF`` words is refused while the entry is valid or in
 use. To load an entry, clear its valid bit, wait until ``IN_USE`` shows it free,
 write all its words and set the valid bit. Reads of unused addresses return 0,
-and writes to them or to read-only registers are refused.
+and writes to them or to read-only registers are refused. Undefined bits of a
+register read 0, and writes to them are ignored.
 
 A slot holds its entry in use from the moment that entry is valid for it until
 the slot is freed. A write waits for the encode entry in the same way. The node

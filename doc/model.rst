@@ -221,9 +221,13 @@ the RTL and the testbench should too.
    * - Subject
      - Rule used in the models
    * - Tag generation
-     - Advances when the tag's read or degraded read is reported done.
+     - Advances when the tag's read or degraded read is reported done. The
+       engine advances it when a write, read or degraded read on the tag is
+       accepted. Either rule gives each use of the tag a new value.
    * - Slot generation
-     - Advances when the slot is freed.
+     - Advances when the slot is freed. The engine advances it when a write or
+       degraded read takes the slot. Either rule gives each use of the slot a
+       new value.
    * - Slot of a degraded read
      - Freed when its last word completes, before the last line leaves north,
        or when the read is cancelled.
