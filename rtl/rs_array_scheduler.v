@@ -2,6 +2,8 @@
 
 module rs_array_scheduler (
   input  wire       write_valid,
+  input  wire       write_pass,
+  input  wire       write_parity,
   input  wire [4:0] write_line,
   input  wire [3:0] write_slot,
   input  wire [7:0] write_coef0,
@@ -30,8 +32,9 @@ module rs_array_scheduler (
 );
 
   // Array lane
-  // A write beat taken in the previous cycle always has the array; the reply
-  // parser issues a survivor only when it does not. The data fields select on
+  // A write step (a beat taken in the previous cycle, or a parity flush)
+  // always has the array; the reply parser issues a survivor only when it
+  // does not. The data fields select on
   // the write alone so that the late issue decision reaches only the control
   // bits.
   assign cmd_step = write_valid | survivor_issue;
@@ -42,11 +45,11 @@ module rs_array_scheduler (
   assign cmd_coef0 = write_valid ? write_coef0 : survivor_coef0;
   assign cmd_coef1 = write_valid ? write_coef1 : survivor_coef1;
   assign cmd_north = survivor_rows;
-  assign cmd_south = write_valid & (write_line[4:2] == 3'd7);
+  assign cmd_south = write_parity;
 
   // Pass lane
   assign cmd_pass_north = pass_issue;
   assign cmd_pass_entry = pass_entry;
-  assign cmd_pass_south = write_valid;
+  assign cmd_pass_south = write_pass;
 
 endmodule

@@ -29,6 +29,7 @@ module rs_slot_table #(
   input  wire              aside_clear_valid,
   input  wire [3:0]        aside_clear_slot,
   output wire [SLOTS-1:0]  free,
+  output wire [SLOTS-1:0]  held,
   output reg               any_free,
   output reg  [SLOTS-1:0]  next_grant,
   output reg  [3:0]        next_slot,
@@ -199,6 +200,7 @@ module rs_slot_table #(
       end
 
       assign free[slot] = state == FREE;
+      assign held[slot] = entry_held;
       assign open_slots[slot] = reset | (state == FREE);
       assign degraded[slot] = state == DEGRADED;
       assign ready[slot] = (state == DEGRADED) & entry_held;

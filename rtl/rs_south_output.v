@@ -3,7 +3,10 @@
 module rs_south_output (
   input  wire        clk,
   input  wire        reset,
-  input  wire        step_valid,
+  input  wire        step_pass,
+  input  wire        step_parity,
+  input  wire        step_wait,
+  input  wire        row_release,
   input  wire [4:0]  step_line,
   input  wire [5:0]  step_tag,
   input  wire [3:0]  step_slot,
@@ -26,16 +29,21 @@ module rs_south_output (
 );
 
   // Beats in the slices: the pass beat leaves at edge 3 of its step, rows 0
-  // and 1 of a fragment-7 beat at edges 4 and 5
+  // and 1 of a parity step at edges 4 and 5. A row 1 without its credit
+  // stays in the slices' output register until row_release.
   reg        pass_valid;
+  reg        parity_valid;
+  reg        parity_wait;
   reg  [4:0] pass_line;
   reg  [5:0] pass_tag;
   reg  [3:0] pass_slot;
   reg        row0_valid;
+  reg        row0_wait;
   reg  [4:0] row0_line;
   reg  [5:0] row0_tag;
   reg  [3:0] row0_slot;
   reg        row1_valid;
+  reg        row1_wait;
   reg  [4:0] row1_line;
   reg  [5:0] row1_tag;
   reg  [3:0] row1_slot;
@@ -43,13 +51,21 @@ module rs_south_output (
   always @(posedge clk) begin
     if (reset) begin
       pass_valid <= 1'b0;
+      parity_valid <= 1'b0;
       row0_valid <= 1'b0;
       row1_valid <= 1'b0;
     end else begin
-      pass_valid <= step_valid;
-      row0_valid <= pass_valid & (pass_line[4:2] == 3'd7);
+      pass_valid <= step_pass;
+      parity_valid <= step_parity;
+      row0_valid <= parity_valid;
       row1_valid <= row0_valid;
     end
+  end
+
+  always @(posedge clk) begin
+    parity_wait <= step_wait;
+    row0_wait <= parity_wait;
+    row1_wait <= row0_wait;
   end
 
   always @(posedge clk) begin
@@ -65,9 +81,11 @@ module rs_south_output (
   end
 
   // Beat leaving in the next cycle
-  // The write sequencer spaces fragment-7 beats so that at most one of the
-  // three stages holds a beat.
+  // The write sequencer spaces its steps so that at most one beat leaves in a
+  // cycle, and issues none while a row 1 waits, so the row 1 fields still
+  // hold its line at the release.
   reg        data;
+  wire       row1_leave;
   reg  [3:0] fragment;
   reg  [1:0] beat;
   reg  [5:0] tag;
@@ -77,9 +95,11 @@ module rs_south_output (
   wire [63:0] header;
   integer    i;
 
+  assign row1_leave = (row1_valid & ~row1_wait) | row_release;
+
   always @* begin
-    data = pass_valid | row0_valid | row1_valid;
-    if (row1_valid) begin
+    data = pass_valid | row0_valid | row1_leave;
+    if (row1_leave) begin
       fragment = 4'd9;
       beat = row1_line[1:0];
       tag = row1_tag;
@@ -120,7 +140,7 @@ module rs_south_output (
     end else begin
       south_out_valid <= data;
       south_out_header_valid <= fragment_header | emit;
-      write_done_valid <= row1_valid & (row1_line == 5'd31);
+      write_done_valid <= row1_leave & (row1_line == 5'd31);
     end
   end
 

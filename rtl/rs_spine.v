@@ -273,6 +273,7 @@ module rs_spine #(
   wire [2047:0]      tag_lines;
   wire [63:0]        done_pending;
   wire [SLOTS-1:0]   slot_free;
+  wire [SLOTS-1:0]   slot_held;
   wire [SLOTS-1:0]   slot_degraded;
   wire [SLOTS-1:0]   slot_ready;
   wire [SLOTS-1:0]   slot_aside;
@@ -366,6 +367,10 @@ module rs_spine #(
   wire        emit;
 
   wire        step_valid;
+  wire        step_pass;
+  wire        step_parity;
+  wire        step_wait;
+  wire        row_release;
   wire [4:0]  step_line;
   wire [5:0]  step_tag;
   wire [3:0]  step_slot;
@@ -501,6 +506,7 @@ module rs_spine #(
     .aside_clear_valid (aside_clear_valid),
     .aside_clear_slot  (aside_clear_slot),
     .free              (slot_free),
+    .held              (slot_held),
     .any_free          (slot_any_free),
     .next_grant        (slot_next_grant),
     .next_slot         (slot_next),
@@ -698,7 +704,7 @@ module rs_spine #(
     .accept_tag          (accept_tag),
     .accept_slot         (accept_slot),
     .accept_generation   (accept_generation),
-    .encode_valid        (entry_valid[0]),
+    .slot_held           (slot_held),
     .encode_coef         (coef[159:0]),
     .north_wr_valid      (north_wr_valid),
     .array_request       (array_request),
@@ -712,6 +718,10 @@ module rs_spine #(
     .request_alone_want  (request_alone_want),
     .request_alone_grant (request_alone_grant),
     .step_valid          (step_valid),
+    .step_pass           (step_pass),
+    .step_parity         (step_parity),
+    .step_wait           (step_wait),
+    .row_release         (row_release),
     .step_line           (step_line),
     .step_tag            (step_tag),
     .step_slot           (step_slot),
@@ -725,7 +735,10 @@ module rs_spine #(
   rs_south_output u_south_output (
     .clk                    (clk),
     .reset                  (reset),
-    .step_valid             (step_valid),
+    .step_pass              (step_pass),
+    .step_parity            (step_parity),
+    .step_wait              (step_wait),
+    .row_release            (row_release),
     .step_line              (step_line),
     .step_tag               (step_tag),
     .step_slot              (step_slot),
@@ -750,6 +763,8 @@ module rs_spine #(
   // Step command
   rs_array_scheduler u_array_scheduler (
     .write_valid      (step_valid),
+    .write_pass       (step_pass),
+    .write_parity     (step_parity),
     .write_line       (step_line),
     .write_slot       (step_slot),
     .write_coef0      (step_coef0),

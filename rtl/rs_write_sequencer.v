@@ -10,7 +10,7 @@ module rs_write_sequencer #(
   input  wire [5:0]   accept_tag,
   input  wire [3:0]   accept_slot,
   input  wire [3:0]   accept_generation,
-  input  wire         encode_valid,
+  input  wire [SLOTS-1:0] slot_held,
   input  wire [159:0] encode_coef,
   input  wire         north_wr_valid,
   input  wire         array_request,
@@ -24,6 +24,10 @@ module rs_write_sequencer #(
   input  wire         request_alone_want,
   output wire         request_alone_grant,
   output reg          step_valid,
+  output reg          step_pass,
+  output reg          step_parity,
+  output reg          step_wait,
+  output reg          row_release,
   output reg  [4:0]   step_line,
   output reg  [5:0]   step_tag,
   output reg  [3:0]   step_slot,
@@ -159,25 +163,56 @@ module rs_write_sequencer #(
     end
   end
 
+  // Encode entry held by the head write's slot
+  // The flag is registered from the slot table, with the select taken from the
+  // write being loaded, so that it is ready in the first cycle of a page and
+  // the ready decision starts at a flop.
+  reg        head_held;
+  wire [3:0] held_select;
+
+  assign held_select = load ? next_write[7:4] : head_slot;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      head_held <= 1'b0;
+    end else begin
+      head_held <= slot_held[held_select];
+    end
+  end
+
   // South output credits
   // Credits for a beat are taken when ready is raised and given back in the
   // next cycle if no beat came. Requests sent alone take theirs first, from
-  // the registered count, so the beat decision only adds late selects.
-  reg  [7:0] credits;
-  reg  [1:0] gap;
-  reg        credit_seen;
-  wire       fragment7;
-  wire [7:0] need;
-  wire [7:0] need_after;
-  wire [7:0] base;
-  wire [7:0] held_back;
-  wire       open_now;
-  wire       yield;
-  wire       ready_if_accept;
-  wire       ready_if_idle;
-  wire [7:0] credits_if_accept;
-  wire [7:0] credits_if_idle;
-  wire [1:0] gap_idle;
+  // the registered count. The decisions read only the registered flags of
+  // one to four credits, and the wide count follows them.
+  reg  [15:0] credits;
+  reg  [4:1]  credits_at_least;
+  reg  [3:1]  base_at_least;
+  reg  [1:0]  gap;
+  reg         credit_seen;
+  reg         ready_split;
+  reg         flush_pending;
+  reg         row_owed;
+  wire        fragment7;
+  wire        before_fragment7;
+  wire        open_now;
+  wire        yield;
+  wire        ready_if_accept;
+  wire        split_if_accept;
+  wire        ready_if_idle;
+  wire        split_if_idle;
+  wire        enough_for_rows;
+  wire        flush;
+  wire        release_row;
+  wire [1:0]  held_back;
+  wire [1:0]  take_if_accept;
+  wire [1:0]  take_if_idle;
+  wire [1:0]  take;
+  wire [2:0]  credit_gain;
+  wire [2:0]  credit_spend;
+  wire [3:0]  credit_change;
+  wire [15:0] credits_next;
+  wire [1:0]  gap_idle;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -189,54 +224,120 @@ module rs_write_sequencer #(
     end
   end
 
-  assign request_alone_grant = request_alone_want & (credits != 8'd0);
-  assign base = credits - {7'd0, request_alone_grant} + {7'd0, credit_seen};
+  assign request_alone_grant = request_alone_want & credits_at_least[1];
+
+  // Flags of the credits left after the returned credit and a request alone
+  always @* begin
+    case ({credit_seen, request_alone_grant})
+      2'b10:   base_at_least = {credits_at_least[2:1], 1'b1};
+      2'b01:   base_at_least = credits_at_least[4:2];
+      default: base_at_least = credits_at_least[3:1];
+    endcase
+  end
 
   assign fragment7 = line[4:2] == 3'd7;
-  assign need = fragment7 ? 8'd3 : 8'd1;
-  assign need_after = (line[4:2] == 3'd6) & (line[1:0] == 2'd3) ? 8'd3 : need;
-  assign open_now = head_valid & ~load & encode_valid;
+  assign before_fragment7 = line == 5'd27;
+  assign open_now = head_valid & ~load & head_held;
 
-  // Hold a beat back for a waiting survivor only early in the page
+  // Hold a beat back for a waiting survivor once a page, early in the page
   // Later in the page the fragment-7 gaps are near, and the survivor takes one
-  // of them instead of a write cycle. The beat already taken in the cycle of
-  // the request still has the array, so the request is ignored once.
-  reg yield_hold;
+  // of them instead of a write cycle. The flag also covers the beat already
+  // taken in the cycle of the request, which still has the array.
+  reg yielded;
 
-  assign yield = array_request & ~yield_hold & (line < 5'd10);
+  assign yield = array_request & ~yielded & (line < 5'd10);
 
   always @(posedge clk) begin
-    if (reset) begin
-      yield_hold <= 1'b0;
-    end else begin
-      yield_hold <= yield;
+    if (reset | load) begin
+      yielded <= 1'b0;
+    end else if (yield) begin
+      yielded <= 1'b1;
     end
   end
 
   // After an accepted beat: the next line of the page, unless the beat was in
-  // fragment 7, whose rows fill the next two south cycles
-  assign ready_if_accept = open_now & ~yield & ~fragment7 & (base >= need_after);
-  assign credits_if_accept = base - (ready_if_accept ? need_after : 8'd0);
+  // fragment 7. A fragment-7 line is taken with three credits when they are in
+  // hand, and otherwise with one, for its data beat alone.
+  assign ready_if_accept = open_now & ~yield & ~fragment7 & base_at_least[1];
+  assign split_if_accept = before_fragment7 & ~base_at_least[3];
+  assign take_if_accept = ~ready_if_accept ? 2'd0 : (before_fragment7 & base_at_least[3]) ? 2'd3 : 2'd1;
 
   // Without a beat: the same line, with the held credits given back
-  assign held_back = north_wr_ready ? need : 8'd0;
+  assign held_back = ~north_wr_ready ? 2'd0 : (fragment7 & ~ready_split) ? 2'd3 : 2'd1;
+  assign enough_for_rows = north_wr_ready ? (~ready_split | base_at_least[2]) : base_at_least[3];
   assign gap_idle = (gap == 2'd0) ? 2'd0 : gap - 2'd1;
-  assign ready_if_idle = open_now & ~yield & (gap_idle == 2'd0) & ((base + held_back) >= need);
-  assign credits_if_idle = base + held_back - (ready_if_idle ? need : 8'd0);
+  assign ready_if_idle = open_now & ~yield & (gap_idle == 2'd0) & ~flush_pending & ~row_owed
+                       & (north_wr_ready | base_at_least[1]);
+  assign split_if_idle = fragment7 & ~enough_for_rows;
+  assign take_if_idle = ~ready_if_idle ? 2'd0 : (fragment7 & enough_for_rows) ? 2'd3 : 2'd1;
+
+  // Send the parity rows of a line taken alone
+  // The flush step reads the stripe word with both coefficients 0 and loads
+  // row 0 into the slices' south output. Row 1 follows a cycle later from the
+  // hold register and, without a credit for it, stays in the output register
+  // until row_release, so no other south-bound step may issue until then.
+  // A row waits only on a link that has never granted two credits ahead since
+  // reset, because a waiting row shows on south_out_data with valid low.
+  reg two_ahead;
 
   always @(posedge clk) begin
     if (reset) begin
-      credits <= 8'd0;
+      two_ahead <= 1'b0;
+    end else if (credits_at_least[2]) begin
+      two_ahead <= 1'b1;
+    end
+  end
+
+  assign flush = flush_pending & (base_at_least[2] | (base_at_least[1] & ~two_ahead));
+  assign release_row = row_owed & (gap == 2'd0) & base_at_least[1];
+
+  assign take = accept ? take_if_accept
+              : flush ? {base_at_least[2], ~base_at_least[2]}
+              : release_row ? 2'd1
+              : take_if_idle;
+
+  // Count the credits
+  assign credit_gain = {2'd0, credit_seen} + {1'b0, accept ? 2'd0 : held_back};
+  assign credit_spend = {2'd0, request_alone_grant} + {1'b0, take};
+  assign credit_change = {1'b0, credit_gain} - {1'b0, credit_spend};
+  assign credits_next = credits + {{12{credit_change[3]}}, credit_change};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      credits <= 16'd0;
+      credits_at_least <= 4'd0;
+    end else begin
+      credits <= credits_next;
+      credits_at_least[1] <= credits_next >= 16'd1;
+      credits_at_least[2] <= credits_next >= 16'd2;
+      credits_at_least[3] <= credits_next >= 16'd3;
+      credits_at_least[4] <= credits_next >= 16'd4;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
       gap <= 2'd0;
       north_wr_ready <= 1'b0;
+      ready_split <= 1'b0;
     end else if (accept) begin
-      credits <= credits_if_accept;
       gap <= fragment7 ? 2'd2 : 2'd0;
       north_wr_ready <= ready_if_accept;
+      ready_split <= ready_if_accept & split_if_accept;
     end else begin
-      credits <= credits_if_idle;
-      gap <= gap_idle;
+      gap <= flush ? 2'd2 : gap_idle;
       north_wr_ready <= ready_if_idle;
+      ready_split <= ready_if_idle & split_if_idle;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      flush_pending <= 1'b0;
+      row_owed <= 1'b0;
+    end else begin
+      flush_pending <= (flush_pending & ~flush) | (accept & ready_split);
+      row_owed <= (row_owed & ~release_row) | (flush & ~base_at_least[2]);
     end
   end
 
@@ -256,8 +357,16 @@ module rs_write_sequencer #(
   always @(posedge clk) begin
     if (reset) begin
       step_valid <= 1'b0;
+      step_pass <= 1'b0;
+      step_parity <= 1'b0;
+      step_wait <= 1'b0;
+      row_release <= 1'b0;
     end else begin
-      step_valid <= accept;
+      step_valid <= accept | flush;
+      step_pass <= accept;
+      step_parity <= (accept & fragment7 & ~ready_split) | flush;
+      step_wait <= flush & ~base_at_least[2];
+      row_release <= release_row;
     end
   end
 
@@ -266,8 +375,14 @@ module rs_write_sequencer #(
       step_line <= line;
       step_tag <= head_tag;
       step_slot <= head_slot;
-      step_coef0 <= coef0;
-      step_coef1 <= coef1;
+    end
+  end
+
+  // Flush with both coefficients 0, so that the stripe word passes unchanged
+  always @(posedge clk) begin
+    if (accept | flush) begin
+      step_coef0 <= coef0 & {8{accept}};
+      step_coef1 <= coef1 & {8{accept}};
     end
   end
 
