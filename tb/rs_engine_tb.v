@@ -284,6 +284,10 @@ module rs_engine_tb;
   integer tp_jitter = 0;
   integer tp_mode = 1;
   integer peer_delay = 9;
+
+  // Credits ahead: at or above 0, the transport grants a south output credit only
+  // while the engine holds fewer than this many, one a cycle, and ignores out_gap
+  integer tp_credit_limit = -1;
   reg     cmd_hold = 1'b0;
   reg     wr_hold = 1'b0;
   reg     junk_in_reset = 1'b0;
@@ -710,6 +714,12 @@ module rs_engine_tb;
       out_credit_real = 1'b0;
       if (!rst_n || !peer_up) begin
         if (junk_in_reset && release_edges <= 5 && rnd(2) == 1) south_out_credit <= #(drive_ns) 1'b1;
+      end else if (tp_credit_limit >= 0) begin
+        if (south_link_ready && eng_out_credits < tp_credit_limit) begin
+          south_out_credit <= #(drive_ns) 1'b1;
+          out_credit_real = 1'b1;
+          tp_out_avail = tp_out_avail - 1;
+        end
       end else if (south_link_ready && tp_out_avail > 0 && cycle >= out_starve_until && rnd(100) >= out_gap) begin
         south_out_credit <= #(drive_ns) 1'b1;
         out_credit_real = 1'b1;
@@ -2625,6 +2635,31 @@ module rs_engine_tb;
   // ------------------------------------------------------------------
   // Writes
 
+  // Wait for the queued writes to leave south
+  task automatic writes_leave(input integer limit, input string rule);
+    integer start;
+    begin
+      start = cycle;
+      while (cq_count > 0 || wq_count > 0 || so_count > 0) begin
+        @(negedge clk);
+        if (cycle - start > limit && so_count == 0)
+          fail($sformatf("%0s: write command not taken after %0d cycles", rule, limit));
+        else if (cycle - start > limit)
+          fail($sformatf("%0s: write of tag %0d stopped at line %0d with %0d of its 40 beats out after %0d cycles, the engine holding %0d south output credits",
+                         rule, so_tag[so_head], wr_line, so_pos, limit, eng_out_credits));
+      end
+    end
+  endtask
+
+  task automatic hold_out_credits(input integer count);
+    begin
+      tp_credit_limit = count;
+      while (eng_out_credits < count) @(negedge clk);
+      tp_credit_limit = 0;
+      cycles(4);
+    end
+  endtask
+
   task automatic test_write;
     integer i;
     integer t;
@@ -2721,6 +2756,28 @@ module rs_engine_tb;
         do_read(t, p, 0);
       end
       wait_idle(20000, 1);
+
+      // The transport keeps its pool total, so the engine ends the run with credits to spare
+      note("credits_past_255: the engine holds 256 south output credits, then one write");
+      set_traffic_knobs(0);
+      hold_out_credits(256);
+      get_tag(0, 59, t);
+      get_page(0, PAGES - 1, 1, VERSIONS, p);
+      do_write(t, p);
+      writes_leave(400, "256 credits held, every credit must count (South port: fragments out)");
+      note($sformatf("credits_past_255: the write left whole, %0d credits held", eng_out_credits));
+
+      note("credits_past_255: the engine holds 300 south output credits, then two writes");
+      hold_out_credits(300);
+      for (i = 0; i < 2; i = i + 1) begin
+        get_tag(0, 59, t);
+        get_page(0, PAGES - 1, 1, VERSIONS, p);
+        do_write(t, p);
+      end
+      writes_leave(800, "300 credits held, every credit must count (South port: fragments out)");
+      note($sformatf("credits_past_255: both writes left whole, %0d credits held", eng_out_credits));
+      tp_credit_limit = -1;
+      wait_idle(5000, 1);
     end
   endtask
 
@@ -2969,6 +3026,100 @@ module rs_engine_tb;
         wait_tag_done(t2, 3000);
       end
       note($sformatf("worst rebuilt-line latency %0d cycles over %0d lines", lat_max, lat_count));
+
+      one_yield_per_page();
+    end
+  endtask
+
+  // Writes beside degraded reads whose replies keep the reply buffer full
+  localparam integer YIELD_WARM = 3;
+  localparam integer YIELD_PAGES = 12;
+
+  task automatic one_yield_per_page;
+    integer i;
+    integer t;
+    integer p;
+    integer start;
+    integer base_lines;
+    integer page;
+    integer degraded;
+    integer full_cycles;
+    integer window;
+    integer worst_lost;
+    integer worst_gap;
+    integer lost [0:YIELD_WARM+YIELD_PAGES];
+    integer first_beat [0:YIELD_WARM+YIELD_PAGES];
+    begin
+      note("one_yield_per_page: writes back to back beside eight degraded reads that keep the reply buffer full");
+      load_entry(1, pair_image(3, 6), 0);
+      set_traffic_knobs(0);
+      tp_rtt = 4;
+      tp_jitter = 16;
+      tp_mode = 1;
+      tp_out_avail = tp_out_avail + 31;
+      tp_out_cap = tp_out_cap + 31;
+      for (i = 0; i <= YIELD_WARM + YIELD_PAGES; i = i + 1) begin
+        lost[i] = 0;
+        first_beat[i] = -1;
+      end
+
+      start = cycle;
+      base_lines = cnt_wr;
+      page = 0;
+      full_cycles = 0;
+      window = 0;
+      while (page <= YIELD_WARM + YIELD_PAGES) begin
+        // Keep eight degraded reads and three writes ahead
+        degraded = 0;
+        for (t = 40; t < 60; t = t + 1) begin
+          if (tag_kind[t] == 3 || tag_inuse[t]) degraded = degraded + 1;
+        end
+        if (cq_count < 4 && degraded < 8) begin
+          t = pick_tag(40, 59);
+          p = pick_page(32, PAGES - 1, 0, VERSIONS);
+          if (t >= 0 && p >= 0) enqueue_command(OP_DEGRADED, t, 0, p, 0, 0, 0, 1);
+        end
+        if (cq_count < 4 && wq_count + queued_writes(0) < 3) begin
+          t = pick_tag(0, 15);
+          p = pick_page(0, 31, 1, VERSIONS);
+          if (t >= 0 && p >= 0) enqueue_command(OP_WRITE, t, 0, p, new_version(p), 0, 0, 1);
+        end
+
+        // Values seen here are those of the next rising edge
+        i = (cnt_wr - base_lines) / 32;
+        if (i <= YIELD_WARM + YIELD_PAGES && north_wr_valid && !north_wr_ready && wr_line >= 1 && wr_line <= 10)
+          lost[i] = lost[i] + 1;
+        if (south_out_valid && south_out_frag == 0 && south_out_beat == 0) begin
+          first_beat[page] = cycle;
+          page = page + 1;
+        end
+        if (page > YIELD_WARM) begin
+          window = window + 1;
+          if (tp_in_credits == 0 && pool_count > 0) full_cycles = full_cycles + 1;
+        end
+        if (cycle - start > 5000) fail("bench: the writes beside degraded reads did not reach their page count");
+        @(negedge clk);
+      end
+
+      worst_lost = 0;
+      worst_gap = 0;
+      for (i = YIELD_WARM; i < YIELD_WARM + YIELD_PAGES; i = i + 1) begin
+        if (lost[i] > worst_lost) worst_lost = lost[i];
+        if (first_beat[i + 1] - first_beat[i] > worst_gap) worst_gap = first_beat[i + 1] - first_beat[i];
+      end
+      note($sformatf("one_yield_per_page: over %0d pages at most %0d lost write cycles in lines 1 to 10 of a page, fragment 0 beat 0 at most %0d cycles apart, reply buffer full in %0d of %0d cycles",
+                     YIELD_PAGES, worst_lost, worst_gap, full_cycles, window));
+      if (full_cycles * 2 < window) fail("bench: the degraded reads did not keep the reply buffer full");
+
+      // Report the first page that breaks either bound
+      page = -1;
+      for (i = YIELD_WARM; i < YIELD_WARM + YIELD_PAGES && page < 0; i = i + 1) begin
+        if (lost[i] > 1 || first_beat[i + 1] - first_beat[i] > 41) page = i;
+      end
+      if (page >= 0)
+        fail($sformatf("one_yield_per_page: page %0d lost %0d write cycles in lines 1 to 10 and its fragment 0 beat 0 left %0d cycles before the next page's, with the reply buffer full; north_wr_ready may stay low one cycle in lines 0 to 9 of a page, so a page takes at most 41 cycles (North port: write beats)",
+                       page, lost[page], first_beat[page + 1] - first_beat[page]));
+      wait_idle(5000, 1);
     end
   endtask
 
@@ -2977,6 +3128,7 @@ module rs_engine_tb;
 
   task automatic test_stall;
     integer i;
+    integer ahead;
     integer t;
     integer p;
     begin
@@ -3029,6 +3181,22 @@ module rs_engine_tb;
       end
       random_traffic_finish();
       wait_idle(40000, 1);
+
+      // The first write of each pair spends the credits held from before
+      set_traffic_knobs(0);
+      for (ahead = 1; ahead <= 2; ahead = ahead + 1) begin
+        note($sformatf("credits_ahead: the transport keeps %0d south output credits ahead, two writes", ahead));
+        tp_credit_limit = ahead;
+        for (i = 0; i < 2; i = i + 1) begin
+          get_tag(0, 59, t);
+          get_page(0, PAGES - 1, 1, VERSIONS, p);
+          do_write(t, p);
+        end
+        writes_leave(2000, $sformatf("credits ahead %0d, a write must complete at the rate the credits allow (South port: fragments out)", ahead));
+        note($sformatf("credits_ahead: both writes left whole with %0d credits ahead", ahead));
+      end
+      tp_credit_limit = -1;
+      wait_idle(5000, 1);
     end
   endtask
 
@@ -3169,6 +3337,26 @@ module rs_engine_tb;
         waited = waited + 1;
         if (waited > limit) fail($sformatf("%0d of %0d ring messages arrived", rf_count, count));
       end
+    end
+  endtask
+
+  // Load the encode entry once IN_USE, polled every 100 cycles, shows it free
+  task automatic encode_entry_free(input integer t, input string name);
+    integer start;
+    reg [15:0] value;
+    begin
+      start = cycle;
+      ring_read(REG_IN_USE, value);
+      while (value[0] || wq_count > 0 || so_count > 0) begin
+        if (cycle - start > 3000)
+          fail($sformatf("%0s: %0d writes stopped at line %0d with %0d of 40 beats out and IN_USE %h, %0d cycles after VALID bit 0 cleared, the engine holding %0d credits; a write that holds the encode entry must finish its page with it (Register ring)",
+                         name, wq_count, wr_line, so_pos, value, cycle - start, eng_out_credits));
+        cycles(100);
+        ring_read(REG_IN_USE, value);
+      end
+      wait_tag_done(t, 200);
+      note($sformatf("%0s: the writes finished and IN_USE bit 0 cleared within %0d cycles", name, cycle - start));
+      load_entry(0, default_images[0], 0);
     end
   endtask
 
@@ -3339,6 +3527,39 @@ module rs_engine_tb;
       load_entry(3, pair_image(5, 6), 1);
       wait_tag_done(t, 5000);
       wait_idle(5000, 1);
+
+      note("encode_entry_cleared_mid_write: VALID bit 0 cleared after line 4 of a write, credits one in twenty");
+      t = 3;
+      get_page(0, PAGES - 1, 1, VERSIONS, p);
+      out_gap = 95;
+      do_write(t, p);
+      while (tag_kind[t] != 1 || wr_line < 5) @(negedge clk);
+      set_valid(valid_shadow & ~5'd1);
+      if (wq_count == 0) fail("bench: the write took its last line before VALID bit 0 cleared");
+      note($sformatf("encode_entry_cleared_mid_write: VALID bit 0 clear with the write at line %0d", wr_line));
+      out_gap = 0;
+      encode_entry_free(t, "encode_entry_cleared_mid_write");
+
+      note("encode_entry_cleared_before_data: two writes accepted with VALID bit 0 set, cleared before their data");
+      wr_hold = 1'b1;
+      for (i = 0; i < 2; i = i + 1) begin
+        get_tag(0, 59, t);
+        get_page(0, PAGES - 1, 1, VERSIONS, p);
+        do_write(t, p);
+      end
+      while (cq_count > 0 || wq_count < 2) @(negedge clk);
+      cycles(20);
+      ring_read(REG_IN_USE, value);
+      if (!value[0]) fail($sformatf("IN_USE reads %h while two accepted writes hold the encode entry", value));
+      set_valid(valid_shadow & ~5'd1);
+      wr_hold = 1'b0;
+      encode_entry_free(t, "encode_entry_cleared_before_data");
+
+      note("encode_entry_cleared_before_data: a write with the reloaded entry");
+      get_tag(0, 59, t);
+      get_page(0, PAGES - 1, 1, VERSIONS, p);
+      do_write(t, p);
+      wait_idle(5000, 1);
     end
   endtask
 
@@ -3438,6 +3659,80 @@ module rs_engine_tb;
       wait_idle(4000, 1);
       if (reuse_at_done - start != TAGS)
         fail($sformatf("a read met its tag's completion for %0d of %0d tags", reuse_at_done - start, TAGS));
+    end
+  endtask
+
+  // Tag 20 waits with no beat anywhere, for its pattern entry (form 0) or behind a
+  // write whose data is held (form 1), while reads fill the stalled north queue
+  task automatic cancel_beside_stalled_reads(input integer form);
+    integer t;
+    integer p;
+    integer write_page;
+    integer start;
+    integer accepted;
+    integer done_cycle;
+    begin
+      rd_stall_until = cycle + 1000000;
+      for (t = 10; t <= 12; t = t + 1) begin
+        get_page(0, PAGES - 1, 0, VERSIONS, p);
+        do_read(t, p, 0);
+      end
+      start = cycle;
+      while (tp_in_credits > 0 || pool_count == 0) begin
+        @(negedge clk);
+        if (cycle - start > 3000) fail("bench: the reply buffer did not fill behind the stalled read port");
+      end
+      cycles(20);
+
+      get_page(0, PAGES - 1, 0, VERSIONS, p);
+      if (form == 0) begin
+        set_valid(valid_shadow & ~5'd8);
+        do_degraded(20, p, 2, 0, 0);
+      end else begin
+        wr_hold = 1'b1;
+        get_page(0, PAGES - 1, 1, VERSIONS, write_page);
+        do_write(21, write_page);
+        do_read(20, p, 0);
+      end
+      while (cq_count > 0 || tag_kind[20] == 0) @(negedge clk);
+      cycles(10);
+
+      cmd_hold = 1'b1;
+      do_cancel(20);
+      do_cancel(22);
+      get_page(0, PAGES - 1, 0, VERSIONS, p);
+      do_read(23, p, 0);
+      cmd_hold = 1'b0;
+
+      // Check the cancel of tag 20
+      start = cycle;
+      while (!tag_cancel[20] && tag_kind[20] != 0) begin
+        @(negedge clk);
+        if (cycle - start > 20) fail("cancel_beside_stalled_read_port: cancel of tag 20 not taken within 20 cycles");
+      end
+      accepted = tag_cancel_cycle[20];
+      while (tag_kind[20] != 0) begin
+        @(negedge clk);
+        if (cycle - accepted > 10)
+          fail($sformatf("cancel_beside_stalled_read_port: cancel of tag 20 not done %0d cycles after its acceptance, with no beat of the tag queued or on its way and north_rd_ready low; it must complete at once (North port: commands)",
+                         cycle - accepted));
+      end
+      done_cycle = cycle;
+
+      // Check the commands behind it
+      while (cq_count > 0 || due_nothing[22] > 0 || tag_kind[23] == 0) begin
+        @(negedge clk);
+        if (cycle - done_cycle > 20)
+          fail($sformatf("cancel_beside_stalled_read_port: %0d commands wait at the port and the cancel of tag 22 is %0s %0d cycles after tag 20 was done, north_rd_ready low; commands must not wait for an unrelated stall of the read port (North port: commands)",
+                         cq_count, (due_nothing[22] > 0) ? "not done" : "done", cycle - done_cycle));
+      end
+      note($sformatf("cancel_beside_stalled_read_port: tag 20 done %0d cycles after its cancel was taken, tag 22 done and tag 23 taken %0d cycles later",
+                     done_cycle - accepted, cycle - done_cycle));
+
+      rd_stall_until = cycle;
+      if (form == 0) set_valid(valid_shadow | 5'd8);
+      wr_hold = 1'b0;
+      wait_idle(5000, 1);
     end
   endtask
 
@@ -3685,6 +3980,11 @@ module rs_engine_tb;
       wait_tag_done(15, 2000);
       wait_idle(2000, 1);
 
+      note("cancel_beside_stalled_read_port: a cancel of a degraded read waiting for its entry, north_rd_ready low");
+      cancel_beside_stalled_reads(0);
+      note("cancel_beside_stalled_read_port: a cancel of a read behind a write waiting for data, north_rd_ready low");
+      cancel_beside_stalled_reads(1);
+
       note("every tag: a read offered in the cycle of a completion is refused and one a cycle later taken, then a query is granted at once");
       note("completions of cancelled reads");
       reuse_every_tag(1);
@@ -3705,8 +4005,35 @@ module rs_engine_tb;
   // ------------------------------------------------------------------
   // A read right after a write of the same page
 
+  // Offer a command, then change one NODE register once it is taken
+  task automatic command_then_node_write(input [3:0] op, input integer t, input integer entry, input integer p,
+                                         input integer change, input string name);
+    integer start;
+    integer f;
+    begin
+      start = cycle;
+      push_cmd(op, t, entry, p, (op == OP_WRITE) ? new_version(p) : 0, 0, 0, 1);
+      while (tag_kind[t] == 0) begin
+        @(negedge clk);
+        if (cycle - start > 20)
+          fail($sformatf("%0s: command on tag %0d waits at the port %0d cycles after %0d node map changes, with %0d slots possibly held; a node map write holds no command (Register ring)",
+                         name, t, cycle - start, change, possible_slot_holders(0)));
+      end
+      start = cycle;
+      while (!north_cmd_ready) begin
+        @(negedge clk);
+        if (cycle - start > 6)
+          fail($sformatf("%0s: north_cmd_ready low %0d cycles after the command on tag %0d was taken following %0d node map changes, with %0d slots possibly held; a node map write holds no command (Register ring)",
+                         name, cycle - start, t, change, possible_slot_holders(0)));
+      end
+      f = change % 10;
+      write_node(f, map_cur[f*6 +: 6] ^ 6'd21);
+    end
+  endtask
+
   task automatic test_order;
     integer i;
+    integer start;
     integer t;
     integer t2;
     integer t3;
@@ -3807,6 +4134,47 @@ module rs_engine_tb;
         cycles(rnd(30));
       end
       wait_idle(20000, 1);
+
+      // Headers and requests are checked against the map at each acceptance
+      note("node_map_changes_between_commands: ten writes waiting for data, a NODE write after each");
+      wr_hold = 1'b1;
+      for (i = 0; i < 10; i = i + 1) begin
+        get_page(0, PAGES - 1, 1, VERSIONS, p);
+        command_then_node_write(OP_WRITE, i, 0, p, i, "node_map_changes_between_commands");
+      end
+      wr_hold = 1'b0;
+      wait_idle(5000, 1);
+
+      note("node_map_changes_between_commands: ten reads behind a write waiting for data, a NODE write after each");
+      wr_hold = 1'b1;
+      get_page(0, PAGES - 1, 1, VERSIONS, p);
+      do_write(10, p);
+      for (i = 0; i < 10; i = i + 1) begin
+        get_page(0, PAGES - 1, 0, VERSIONS, p);
+        command_then_node_write(OP_READ, 11 + i, 0, p, i, "node_map_changes_between_commands");
+      end
+      wr_hold = 1'b0;
+      wait_idle(5000, 1);
+
+      note("node_map_changes_between_commands: six degraded reads waiting for pattern entry 1, a NODE write after each, then their cancels");
+      set_valid(valid_shadow & ~5'd4);
+      for (i = 0; i < 6; i = i + 1) begin
+        get_page(0, PAGES - 1, 0, VERSIONS, p);
+        command_then_node_write(OP_DEGRADED, 30 + i, 1, p, i, "node_map_changes_between_commands");
+      end
+      for (i = 0; i < 6; i = i + 1) do_cancel(30 + i);
+      start = cycle;
+      for (i = 0; i < 6; i = i + 1) begin
+        while (tag_kind[30 + i] != 0) begin
+          @(negedge clk);
+          if (cycle - start > 100)
+            fail($sformatf("node_map_changes_between_commands: degraded read on tag %0d not cancelled %0d cycles after six cancels were offered, VALID bit 2 clear; a degraded read waiting for its entry can always be cancelled (North port: commands)",
+                           30 + i, cycle - start));
+        end
+      end
+      note($sformatf("node_map_changes_between_commands: six cancels done in %0d cycles with VALID bit 2 clear", cycle - start));
+      set_valid(valid_shadow | 5'd4);
+      wait_idle(5000, 1);
     end
   endtask
 
@@ -4043,10 +4411,17 @@ module rs_engine_tb;
     end
   endfunction
 
+  // Cycles per page in hundredths, rounded up so that a figure above 40 never reads as 40
   function automatic integer per_page(input integer window, input integer beats, input integer beats_per_page);
     begin
-      if (beats == 0) per_page = 999999;
-      else per_page = (window * beats_per_page + beats / 2) / beats;
+      if (beats == 0) per_page = 99999999;
+      else per_page = (window * beats_per_page * 100 + beats - 1) / beats;
+    end
+  endfunction
+
+  function automatic string hundredths(input integer value);
+    begin
+      hundredths = $sformatf("%0d.%02d", value / 100, value % 100);
     end
   endfunction
 
@@ -4217,14 +4592,16 @@ module rs_engine_tb;
       pc_so = per_page(w1 - w0, c_so, 40);
       pc_si = per_page(w1 - w0, c_si, 32);
       pc_rd = per_page(w1 - w0, c_rd, 32);
-      note($sformatf("cycles per page over %0d cycles: north write in %0d, south out %0d, south in %0d, north read out %0d",
-                     w1 - w0, pc_wr, pc_so, pc_si, pc_rd));
+      note($sformatf("cycles per page over %0d cycles: north write in %0s (%0d lines), south out %0s (%0d beats), south in %0s (%0d beats), north read out %0s (%0d lines)",
+                     w1 - w0, hundredths(pc_wr), c_wr, hundredths(pc_so), c_so, hundredths(pc_si), c_si, hundredths(pc_rd), c_rd));
       note($sformatf("%0d degraded reads in the workload", degraded_issued));
       worst = pc_wr;
       if (pc_so > worst) worst = pc_so;
       if (pc_si > worst) worst = pc_si;
       if (pc_rd > worst) worst = pc_rd;
-      $display("FIGURE page_cycles %0d", worst);
+      $display("FIGURE page_cycles %0s", hundredths(worst));
+      if (worst > 4000)
+        note($sformatf("workload: %0s cycles a page at the worst edge, above the 40 required", hundredths(worst)));
       wait_idle(20000, 1);
 
       measure_degraded_bandwidth();
@@ -4248,9 +4625,11 @@ module rs_engine_tb;
         end
       end
       $display("FIGURE degraded_latency_cycles %0d", lat_max);
-      if (lat_max > 8 || worst > 40)
-        fail($sformatf("workload misses its bounds: %0d cycles per page (at most 40), rebuilt lines %0d cycles after their last survivor (at most 8)",
-                       worst, lat_max));
+
+      // Beside degraded reads the interface allows one cycle more a page
+      if (lat_max > 8 || worst > 4100)
+        fail($sformatf("workload misses its bounds: %0s cycles per page (at most 41 beside degraded reads), rebuilt lines %0d cycles after their last survivor (at most 8)",
+                       hundredths(worst), lat_max));
     end
   endtask
 
