@@ -24,10 +24,8 @@ module rs_command #(
   input  wire [SLOTS-1:0]   slot_degraded,
   input  wire [6*SLOTS-1:0] slot_tag,
   input  wire [1:0]         order_room,
-  input  wire               map_ready,
-  input  wire               map_spare,
-  input  wire [3:0]         north_occupancy,
-  input  wire               north_pop,
+  output reg  [5:0]         cancel_held_tag,
+  input  wire               cancel_held_present,
   output wire               accept_valid,
   output wire [1:0]         accept_kind,
   output wire [5:0]         accept_tag,
@@ -84,8 +82,7 @@ module rs_command #(
   reg  [SLOTS-1:0] cancel_match;
 
   reg              cancel_active;
-  reg  [5:0]       cancel_held_tag;
-  reg  [3:0]       cancel_wait;
+  reg              cancel_settled;
   wire             cancel_finish;
   wire             cancel_active_next;
 
@@ -152,7 +149,7 @@ module rs_command #(
   assign needs_slot = is_write | is_degraded;
   assign slot_ok = slot_any_free;
 
-  assign stuck = buffer_valid & ~buffer_refused & ((is_cancel & cancel_active) | (needs_slot & ~(slot_ok & order_room[0] & map_ready)) | (is_read & ~(order_room[0] & map_ready)));
+  assign stuck = buffer_valid & ~buffer_refused & ((is_cancel & cancel_active) | (needs_slot & ~(slot_ok & order_room[0])) | (is_read & ~order_room[0]));
   assign go = buffer_valid & ~stuck;
 
   // A read whose last line leaves in the cycle of its cancel is reported as
@@ -208,26 +205,25 @@ module rs_command #(
   assign cancel_slot_valid = cancel_start & (|cancel_match);
 
   // Wait for the beats of the tag already bound north
-  // Entries of other tags loaded later are never counted, because the north
-  // queue is in order and a cancelled tag loads no more entries.
-  assign cancel_finish = cancel_active & (cancel_wait == 4'd0);
+  // A cancelled tag issues no step after the cycle of its cancel. The north
+  // tracker flags the tag's entries one cycle late, so the first flag is
+  // taken in the second cycle after the cancel starts, when it covers a step
+  // issued in the cycle of the cancel.
+  assign cancel_finish = cancel_settled & ~cancel_held_present;
 
   always @(posedge clk) begin
     if (reset) begin
       cancel_active <= 1'b0;
-    end else if (cancel_start) begin
-      cancel_active <= 1'b1;
-    end else if (cancel_finish) begin
-      cancel_active <= 1'b0;
+      cancel_settled <= 1'b0;
+    end else begin
+      cancel_active <= cancel_active_next;
+      cancel_settled <= cancel_active & ~cancel_finish;
     end
   end
 
   always @(posedge clk) begin
     if (cancel_start) begin
       cancel_held_tag <= buffer_tag;
-      cancel_wait <= north_occupancy;
-    end else if (north_pop & (cancel_wait != 4'd0)) begin
-      cancel_wait <= cancel_wait - 4'd1;
     end
   end
 
@@ -239,12 +235,11 @@ module rs_command #(
   // The command held in the buffer next cycle must be certain to move on. Slots
   // and queue entries freed in this cycle are not counted, which can cost one
   // cycle of ready but never lets a second command in behind a waiting one.
-  // A spare node map copy is asked for even when the map has not changed.
   assign candidate_valid = take_in | stuck;
   assign candidate_opcode = take_in ? in_opcode : buffer_opcode;
   assign candidate_refused = take_in ? in_refused : buffer_refused;
   assign slot_available_next = |(slot_free & ~((accept_valid & needs_slot) ? alloc_grant : {SLOTS{1'b0}}));
-  assign room_next = (accept_valid ? order_room[1] : order_room[0]) & map_spare;
+  assign room_next = accept_valid ? order_room[1] : order_room[0];
 
   assign candidate_stuck = candidate_valid & ~candidate_refused & (((candidate_opcode == OP_CANCEL) & cancel_active_next) | (((candidate_opcode == OP_WRITE) | (candidate_opcode == OP_DEGRADED)) & ~(slot_available_next & room_next)) | ((candidate_opcode == OP_READ) & ~room_next));
 

@@ -16,7 +16,6 @@ module rs_north_tracker (
   output reg  [5:0]  north_rd_tag,
   output reg  [4:0]  north_rd_line,
   output reg  [1:0]  north_room,
-  output wire [3:0]  occupancy_next,
   output wire        pop,
   input  wire [63:0] tag_reading,
   input  wire        cancel_valid,
@@ -25,7 +24,9 @@ module rs_north_tracker (
   output wire [5:0]  read_done_tag,
   input  wire [5:0]  query_tag,
   input  wire [4:0]  query_line,
-  output wire        query_present
+  output wire        query_present,
+  input  wire [5:0]  watch_tag,
+  output reg         watch_present
 );
 
   // Entries in flight: the pass beat lands two edges after issue, the rows three
@@ -182,7 +183,6 @@ module rs_north_tracker (
   assign credits_taken = credits - {3'd0, rows_valid[0]} - {3'd0, rows_valid[1]} - {3'd0, pass_valid};
   assign credits_returned = credits_taken + 4'd1;
   assign credits_next = pop ? credits_returned : credits_taken;
-  assign occupancy_next = 4'd8 - credits_next;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -210,5 +210,21 @@ module rs_north_tracker (
   end
 
   assign query_present = (|present) | (first_pass & (first_tag == query_tag) & (first_pass_line == query_line)) | (first_rows[0] & (first_tag == query_tag) & (first_row0_line == query_line)) | (first_rows[1] & (first_tag == query_tag) & (first_row1_line == query_line)) | (second_rows[0] & (second_tag == query_tag) & (second_row0_line == query_line)) | (second_rows[1] & (second_tag == query_tag) & (second_row1_line == query_line));
+
+  // Flag entries of the watched tag, queued or in flight
+  reg [7:0] watched;
+  wire      watch_flight;
+
+  always @* begin
+    for (i = 0; i < 8; i = i + 1) begin
+      watched[i] = held[i] & (entries[12*i+5 +: 6] == watch_tag);
+    end
+  end
+
+  assign watch_flight = ((first_pass | (|first_rows)) & (first_tag == watch_tag)) | ((|second_rows) & (second_tag == watch_tag));
+
+  always @(posedge clk) begin
+    watch_present <= (|watched) | watch_flight;
+  end
 
 endmodule

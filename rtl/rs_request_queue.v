@@ -28,7 +28,6 @@ module rs_request_queue #(
   output wire [3:0]         aside_set_slot,
   output wire               aside_clear_valid,
   output reg  [3:0]         aside_clear_slot,
-  output wire               store_take,
   output wire [5:0]         store_tag,
   input  wire               store_grant,
   input  wire [31:0]        store_page,
@@ -334,7 +333,6 @@ module rs_request_queue #(
     end
   end
 
-  assign store_take = load_move;
   assign store_tag = load_tag;
 
   // Request sender

@@ -310,11 +310,10 @@ module rs_spine #(
   wire [5:0]  pending_read_tag;
   wire        command_taken;
   wire        array_request;
-  wire        map_ready;
-  wire        map_spare;
+  wire [5:0]  cancel_held_tag;
+  wire        cancel_held_present;
 
   wire [1:0]  north_room;
-  wire [3:0]  north_occupancy;
   wire        north_pop;
   wire        read_done_valid;
   wire [5:0]  read_done_tag;
@@ -353,7 +352,6 @@ module rs_spine #(
   wire        aside_clear_valid;
   wire [3:0]  aside_clear_slot;
   wire [5:0]  queue_store_tag;
-  wire        queue_store_take;
   wire        queue_store_grant;
   wire        write_store_request;
   wire [5:0]  write_store_tag;
@@ -400,10 +398,8 @@ module rs_spine #(
     .slot_degraded     (slot_degraded),
     .slot_tag          (slot_tag),
     .order_room        (order_room),
-    .map_ready         (map_ready),
-    .map_spare         (map_spare),
-    .north_occupancy   (north_occupancy),
-    .north_pop         (north_pop),
+    .cancel_held_tag   (cancel_held_tag),
+    .cancel_held_present (cancel_held_present),
     .accept_valid      (accept_valid),
     .accept_kind       (accept_kind),
     .accept_tag        (accept_tag),
@@ -452,22 +448,16 @@ module rs_spine #(
 
   rs_tag_store u_tag_store (
     .clk           (clk),
-    .reset         (reset),
     .test_mode     (test_mode),
     .node_map      (node_map),
     .command_taken (command_taken),
-    .map_ready     (map_ready),
-    .map_spare     (map_spare),
     .write_valid   (accept_valid),
     .write_tag     (accept_tag),
     .write_page    (accept_page),
     .first_request (write_store_request),
     .first_tag     (write_store_tag),
-    .second_take   (queue_store_take),
     .second_tag    (queue_store_tag),
     .second_grant  (queue_store_grant),
-    .cancel_valid  (cancel_valid),
-    .cancel_tag    (cancel_tag),
     .read_page     (store_page),
     .read_nodes    (store_nodes)
   );
@@ -547,7 +537,6 @@ module rs_spine #(
     .aside_set_slot     (aside_set_slot),
     .aside_clear_valid  (aside_clear_valid),
     .aside_clear_slot   (aside_clear_slot),
-    .store_take         (queue_store_take),
     .store_tag          (queue_store_tag),
     .store_grant        (queue_store_grant),
     .store_page         (store_page),
@@ -630,7 +619,6 @@ module rs_spine #(
     .north_rd_tag    (north_rd_tag),
     .north_rd_line   (north_rd_line),
     .north_room      (north_room),
-    .occupancy_next  (north_occupancy),
     .pop             (north_pop),
     .tag_reading     (tag_reading),
     .cancel_valid    (cancel_valid),
@@ -639,7 +627,9 @@ module rs_spine #(
     .read_done_tag   (read_done_tag),
     .query_tag       (query_tag),
     .query_line      (query_line),
-    .query_present   (query_present)
+    .query_present   (query_present),
+    .watch_tag       (cancel_held_tag),
+    .watch_present   (cancel_held_present)
   );
 
   rs_scoreboard u_scoreboard (
