@@ -276,19 +276,7 @@ module rs_write_sequencer #(
   // row 0 into the slices' south output. Row 1 follows a cycle later from the
   // hold register and, without a credit for it, stays in the output register
   // until row_release, so no other south-bound step may issue until then.
-  // A row waits only on a link that has never granted two credits ahead since
-  // reset, because a waiting row shows on south_out_data with valid low.
-  reg two_ahead;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      two_ahead <= 1'b0;
-    end else if (credits_at_least[2]) begin
-      two_ahead <= 1'b1;
-    end
-  end
-
-  assign flush = flush_pending & (base_at_least[2] | (base_at_least[1] & ~two_ahead));
+  assign flush = flush_pending & base_at_least[1];
   assign release_row = row_owed & (gap == 2'd0) & base_at_least[1];
 
   assign take = accept ? take_if_accept

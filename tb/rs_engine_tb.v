@@ -493,6 +493,7 @@ module rs_engine_tb;
   integer    offer_page = 0;
   reg        south_hold_armed = 1'b0;
   reg [1023:0] south_hold_data = 1024'd0;
+  reg        south_frag8_last = 1'b0;
 
   // ------------------------------------------------------------------
   // Bench state at a core reset
@@ -1315,14 +1316,18 @@ module rs_engine_tb;
     cycle = cycle + 1;
 
     // South data holds while south_out_valid is low. A beat already in the
-    // slices may still land in the cycle that rst_n falls and the next one.
+    // slices may still land in the cycle that rst_n falls and the next one,
+    // and a fragment-9 beat without its credit shows in the cycle after its
+    // fragment-8 beat and waits there.
     if (south_out_valid) begin
       south_hold_armed = 1'b1;
-    end else if (south_hold_armed && south_out_data !== south_hold_data && (rst_n || assert_edges >= 2)) begin
+    end else if (south_hold_armed && south_out_data !== south_hold_data && (rst_n || assert_edges >= 2)
+                 && !(rst_n && south_frag8_last)) begin
       fail($sformatf("south_out_data changed with south_out_valid low (rst_n %b, edge %0d of a core reset, edge %0d after its release)",
                      rst_n, assert_edges, release_edges));
     end
     south_hold_data = south_out_data;
+    south_frag8_last = south_out_valid && south_out_frag == 4'd8;
 
     if (!rst_n) begin
       if (!reset_active) begin
