@@ -221,13 +221,15 @@ North port: write beats
 
 The 32 lines of each written page follow in line order, and pages in the order
 of their write commands. ``north_wr_ready`` rises only while a write command is
-waiting for data, its encode entry is valid and the south output holds the
-credits for the beat. Lines 0 to 27 can be taken one a cycle. Lines 28 to 31
-(fragment 7) are taken at most one in three cycles, because each of them sends
-two parity beats south as well. A written page therefore takes 40 cycles at the
-south edge. While a survivor of a degraded read waits for the array with the
-reply buffer full, ``north_wr_ready`` stays low for one cycle in lines 0 to 9
-of a page, so the page takes one cycle more.
+waiting for data, its slot holds the encode entry and the south output holds
+the credits for the beat. Lines 0 to 27 can be taken one a cycle. With three
+credits in hand, lines 28 to 31 (fragment 7) are taken at most one in three
+cycles, because each of them sends two parity beats south as well. A written
+page therefore takes 40 cycles at the south edge. With fewer credits in hand, a
+fragment-7 line is taken with one credit and its parity beats follow as credits
+come. While a survivor of a degraded read waits for the array with the reply
+buffer full, ``north_wr_ready`` stays low for at most one cycle a page, in lines
+0 to 9, so the page takes at most one cycle more.
 
 North port: read beats
 ----------------------
@@ -352,6 +354,9 @@ page cache may reuse a tag in the cycle after it is reported done.
    * - Held cancel with nothing to cancel
      - ``north_cmd_ready`` rises (cycle 0)
      - 2
+   * - Cancel of a read with no beat in the north queue or on its way
+     - Command accepted (cycle 0)
+     - 5
 
 A tag's generation advances when a write, read or degraded read on that tag is
 accepted, and a slot's when a write or degraded read takes the slot. A read, a
@@ -388,12 +393,14 @@ South port: fragments out
 
 A cycle with ``south_out_valid`` or ``south_out_header_valid`` high is one
 transfer and uses one credit. The engine starts with no credit and never sends
-without one. The header field carries the fragment header in beat 0 of every
+without one. The transport may grant from 1 to 65,535 credits ahead of the
+transfers it has received, and may change that number at any time. The header field carries the fragment header in beat 0 of every
 fragment, and a read request in beats 1 to 3 or alone in a cycle without data.
 
-``south_out_data`` holds the last beat while ``south_out_valid`` is low. A beat
-already on its way through the slices may still change it in the cycle in which
-``rst_n`` falls and in the next one.
+``south_out_data`` holds the last beat while ``south_out_valid`` is low, with
+two exceptions. A fragment-9 beat that waits for its credit shows from the cycle
+after its fragment-8 beat. A beat already on its way through the slices may
+change it in the cycle in which ``rst_n`` falls and in the next one.
 
 A written page leaves as fragments 0 to 6 in order, four beats each, then beat
 ``b`` of fragments 7, 8 and 9 in turn for ``b`` = 0 to 3. Pages leave whole, in

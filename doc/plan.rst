@@ -404,8 +404,8 @@ multiplier can be reduced to a constant one.
    * - Tag store (``u_tag_store``)
      - 8,697
      - 2,547
-     - page number and node map copy for each of 64 tags, four node map
-       copies, the 64-way read select
+     - page number and node map copy for each of 64 tags, the 64-way read
+       select
    * - Slot table (``u_slot_table``)
      - 7,580
      - 1,213
@@ -622,3 +622,39 @@ called for each.
        raw slot bits), while the coefficients kept 254 ps, so the look-up is
        split between the two cycles.
 
+   * - A write takes lines while its own slot holds the encode entry, read
+       from the slot table as the write is loaded, in place of the entry's
+       valid bit. The ``COEF`` words are locked while the slot holds the
+       entry, so the coefficients cannot change under the write.
+     - The defect report on the engine's ports, item 1: clearing ``VALID``
+       bit 0 during a write stopped it for good, with ``IN_USE`` bit 0 set.
+       Test: ``ring``, phases ``encode_entry_cleared_mid_write`` and
+       ``encode_entry_cleared_before_data``.
+   * - With fewer than three south output credits in hand, a fragment-7 line
+       is taken with one credit for its data beat alone, and a flush step
+       with both coefficients 0 sends its two parity rows from the stripe
+       buffer as credits come. The fragment-9 row waits in the slices' south
+       output register for its credit, and no south-bound step issues while
+       it waits. With three credits or more nothing changes.
+     - Same report, item 2: with one or two credits ahead a write stopped at
+       line 28. Test: ``stall``, phase ``credits_ahead``.
+   * - The south output credits are counted in 16 bits, and the beat
+       decisions read registered flags of one to four credits.
+     - Same report, item 3: the 8-bit count took 256 credits as none. Test:
+       ``write``, phase ``credits_past_255``.
+   * - A write yields the array to a waiting survivor at most once a page.
+     - Same report, item 4: a page could yield twice and took 42 cycles
+       beside degraded reads. Test: ``accumulate``, phase
+       ``one_yield_per_page``.
+   * - A cancel waits only for the cancelled tag's own beats in the north
+       queue or on their way there (a presence flag of the tag in the north
+       tracker), in place of a count of every queued beat.
+     - Same report, item 5: a cancel of a read with no queued beat waited for
+       a stalled ``north_rd_ready``, and held the command port. Test:
+       ``cancel``, phase ``cancel_beside_stalled_read_port``.
+   * - The tag store keeps a node map copy with each tag's page, in place of
+       four shared copies, so no command waits for a copy.
+     - Same report, item 6: four node map writes with commands waiting held
+       the command port, and with degraded reads waiting for their entry the
+       port never opened. Test: ``order``, phase
+       ``node_map_changes_between_commands``.
