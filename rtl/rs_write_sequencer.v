@@ -184,7 +184,9 @@ module rs_write_sequencer #(
   // Credits for a beat are taken when ready is raised and given back in the
   // next cycle if no beat came. Requests sent alone take theirs first, from
   // the registered count. The decisions read only the registered flags of
-  // one to four credits, and the wide count follows them.
+  // one to four credits, and the next count and flags are found by
+  // selection from compares of the registered count, with no wide add ahead
+  // of a compare.
   reg  [15:0] credits;
   reg  [4:1]  credits_at_least;
   reg  [3:1]  base_at_least;
@@ -207,11 +209,12 @@ module rs_write_sequencer #(
   wire [1:0]  held_back;
   wire [1:0]  take_if_accept;
   wire [1:0]  take_if_idle;
-  wire [1:0]  take;
-  wire [2:0]  credit_gain;
-  wire [2:0]  credit_spend;
-  wire [3:0]  credit_change;
-  wire [15:0] credits_next;
+  wire [1:0]  take_if_none;
+  wire [3:0]  change_if_accept;
+  wire [3:0]  change_if_none;
+  wire [8:1]  credits_ge;
+  wire [19:0] after_accept;
+  wire [19:0] after_none;
   wire [1:0]  gap_idle;
 
   always @(posedge clk) begin
@@ -279,27 +282,55 @@ module rs_write_sequencer #(
   assign flush = flush_pending & base_at_least[1];
   assign release_row = row_owed & (gap == 2'd0) & base_at_least[1];
 
-  assign take = accept ? take_if_accept
-              : flush ? {base_at_least[2], ~base_at_least[2]}
-              : release_row ? 2'd1
-              : take_if_idle;
+  assign take_if_none = flush ? {base_at_least[2], ~base_at_least[2]}
+                      : release_row ? 2'd1
+                      : take_if_idle;
 
-  // Count the credits
-  assign credit_gain = {2'd0, credit_seen} + {1'b0, accept ? 2'd0 : held_back};
-  assign credit_spend = {2'd0, request_alone_grant} + {1'b0, take};
-  assign credit_change = {1'b0, credit_gain} - {1'b0, credit_spend};
-  assign credits_next = credits + {{12{credit_change[3]}}, credit_change};
+  // Count the credits with a beat taken and without one
+  // north_wr_valid comes late, so it only picks between the two counts.
+  assign change_if_accept = {3'd0, credit_seen} - {3'd0, request_alone_grant} - {2'd0, take_if_accept};
+  assign change_if_none = {3'd0, credit_seen} + {2'd0, held_back} - {3'd0, request_alone_grant}
+                        - {2'd0, take_if_none};
+
+  // Compare the registered count with one to eight
+  genvar level;
+  generate
+    for (level = 1; level <= 8; level = level + 1) begin : g_credits_ge
+      assign credits_ge[level] = credits >= level;
+    end
+  endgenerate
+
+  // Count and flags after a change of -4 to +4
+  // Bit j of the extended flags is set when the count is at least j - 3.
+  function automatic [19:0] count_after(input [15:0] count, input [11:0] count_ge, input [3:0] change);
+    integer step;
+    integer flag;
+    begin
+      count_after = {count, count_ge[7:4]};
+      for (step = 0; step < 9; step = step + 1) begin
+        if (change == step[3:0] - 4'd4) begin
+          count_after[19:4] = count + step[15:0] - 16'd4;
+          for (flag = 1; flag <= 4; flag = flag + 1) begin
+            count_after[flag - 1] = count_ge[flag + 7 - step];
+          end
+        end
+      end
+    end
+  endfunction
+
+  assign after_accept = count_after(credits, {credits_ge, 4'b1111}, change_if_accept);
+  assign after_none = count_after(credits, {credits_ge, 4'b1111}, change_if_none);
 
   always @(posedge clk) begin
     if (reset) begin
       credits <= 16'd0;
       credits_at_least <= 4'd0;
+    end else if (accept) begin
+      credits <= after_accept[19:4];
+      credits_at_least <= after_accept[3:0];
     end else begin
-      credits <= credits_next;
-      credits_at_least[1] <= credits_next >= 16'd1;
-      credits_at_least[2] <= credits_next >= 16'd2;
-      credits_at_least[3] <= credits_next >= 16'd3;
-      credits_at_least[4] <= credits_next >= 16'd4;
+      credits <= after_none[19:4];
+      credits_at_least <= after_none[3:0];
     end
   end
 
