@@ -337,7 +337,7 @@ with its units kept as modules: in the slice the four units below, with
 everything inside them flattened, and in the spine every module, added up by
 the unit that holds it. A unit synthesized alone shares no logic across its
 edges, so the kept hierarchy comes out larger than the flat netlist (44,542
-cells against 38,602 in the slice, 56,751 against 48,307 at the top). The
+cells against 38,602 in the slice, 68,722 against 59,051 at the top). The
 unit figures are therefore upper bounds, and their shares are what counts.
 
 .. list-table:: Slice units, run ``unit-cells``
@@ -391,8 +391,8 @@ multiplier can be reduced to a constant one.
      - Flops
      - What sets the size
    * - Reply parser (``u_reply_parser``)
-     - 10,043
-     - 449
+     - 9,851
+     - 465
      - headers of the eight buffered reply beats, the array and pass lanes'
        look-ups into the 64 tags and 16 slots with their decoders and row
        selects, the coefficient select for each survivor
@@ -402,12 +402,12 @@ multiplier can be reduced to a constant one.
      - state, generation and 32 taken-line bits for each of 64 tags, a clock
        gate for each tag, decoders for five update ports
    * - Tag store (``u_tag_store``)
-     - 8,697
-     - 2,547
+     - 19,933
+     - 5,948
      - page number and node map copy for each of 64 tags, the 64-way read
        select
    * - Slot table (``u_slot_table``)
-     - 7,580
+     - 7,575
      - 1,213
      - state, generation, owner, pattern and targets for each of 16 slots,
        a survivor mask for each of their 64 words, the slot picks
@@ -417,21 +417,21 @@ multiplier can be reduced to a constant one.
      - the five coefficient entries (800 coefficient bits, survivors and
        targets), the node map, ``DROPPED``, the read select
    * - Request queue (``u_request_queue``)
-     - 4,520
+     - 4,489
      - 974
      - 64-entry order queue and the write-order barrier, request assembly
    * - North tracker (``u_north_tracker``)
-     - 2,690
-     - 169
+     - 2,930
+     - 170
      - mirror of the slices' north queues with tag and line, last-line flags
        for 64 tags
    * - Write sequencer (``u_write_sequencer``)
-     - 2,216
-     - 414
+     - 2,903
+     - 434
      - write order queue for 16 slots, head write, south output credits
    * - Command port (``u_command``)
-     - 1,463
-     - 58
+     - 1,480
+     - 55
      - command decode, busy-tag look-up, command buffer and slot allocation
    * - Completions (``u_done``)
      - 1,350
@@ -447,32 +447,34 @@ multiplier can be reduced to a constant one.
      - 151
      - ring messages, request and acknowledge crossing
    * - South output (``u_south_output``)
-     - 583
-     - 131
+     - 603
+     - 135
      - the stream of beats and headers, with requests riding in beats 1 to 3
    * - Pattern table, array scheduler, resets, spine's own logic
-     - 327
+     - 326
      - 93
      - pattern copies, the step command to the slices, reset synchronizers
        and the four slice reset registers
    * - All units
-     - 56,751
-     - 9,998
-     - against 48,307 cells synthesized flat
+     - 68,722
+     - 13,437
+     - against 59,051 cells synthesized flat
 
 The estimate of 14,000 spine cells was set before the review added the 64
 page-cache tags (finding R3), which let healthy reads run without a slot.
 The tag table, the tag store and the request queue hold a state, a
 generation, a line mask, a page number and a node map copy for each tag, and
-a 64-entry order queue, and take 22,661 (40%) of the kept cells. The slot
-count moves far less. The spine synthesized flat on its own (``rs_spine`` as
-top, the flow's settings) has 47,905 cells with 16 slots and 44,882 with 12,
-so 12 slots would save 3,023 cells, 1.4% of the placed engine, and cut
+a 64-entry order queue, and take 33,866 (49%) of the kept cells. The slot
+count moves far less. Before each tag kept its own node map copy, the spine
+synthesized flat on its own (``rs_spine`` as top, the flow's settings) had
+47,905 cells with 16 slots and 44,882 with 12, so 12 slots would save 3,023 cells, 1.4% of the placed engine, and cut
 degraded reads at a 1.5 us node round trip from 16 x 4 KB / 1.5 us = 44 GB/s
 to 33 GB/s. The slots therefore stay at 16. The top's port buffers (4,350)
 and placement repair (5,198) come on top of the spine, and the estimate of
-17,000 left the port buffers out (finding R12). Nothing has been added or
-removed to move the count, and the size stands as a missed target.
+17,000 left the port buffers out (finding R12). The node map copy of each
+tag (see "RTL freeze") adds 11,236 kept cells to the tag store. Nothing has
+been added or removed to move the count, and the size stands as a missed
+target.
 
 RTL freeze
 ----------
