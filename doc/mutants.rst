@@ -1,5 +1,8 @@
+Surviving mutants
+=================
+
 Surviving slice mutants
-=======================
+-----------------------
 
 The mutant draw of the slice's sign-off (``signoff run signoff/rs_slice.toml
 --only design,mutants``) leaves three survivors. The testbench catches the
@@ -24,7 +27,7 @@ every multiply.
      - 406 (row 1, lane 18, bit 6)
 
 Why no test catches them
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A stripe word is the XOR of its contributions, so an inverted product bit
 inverts the same bit of the word once for each contribution. A word leaves the
@@ -38,7 +41,7 @@ the interface specification forbids (section "Page layout and coding") although
 the engine does not check it.
 
 What is proven
---------------
+~~~~~~~~~~~~~~
 
 ``make mutant-proof`` proves, for each survivor, that the mutated slice drives
 the same ``north_rd_data``, ``south_out_data`` and ``scan_out`` as the slice in
@@ -77,7 +80,7 @@ Only the parity of the count is used, so the proof also covers any even count.
 ``test_mode``, ``scan_en`` and every data input are free.
 
 Running the proof
------------------
+~~~~~~~~~~~~~~~~~
 
 Run ``make mutant-proof`` at the top of the repository. It prints each step and
 fails when a base case finds a counterexample, when the step is not proven
@@ -103,3 +106,46 @@ commands on this machine.
      - fails in 121 s with a counterexample in cycle 6, in which a first contribution sends row 1 north (a count of one, odd like seven) and ``north_rd_data`` differs
    * - ``make mutant-proof MUTANT_SINGLE_STEP=1 MUTANT_ONLY=survivor-8``
      - fails in 131 s with a counterexample in cycle 5, in which the bit is inverted in one multiply alone and the product and result in write-back differ from the lemmas
+
+Surviving engine mutants
+------------------------
+
+The engine's draw (``signoff run signoff/rs_engine.toml --only mutants``)
+leaves two survivors. The testbench catches 28 of the 30 mutants drawn over all
+modules and 20 of the 20 in control logic, which meets both bars. Both
+survivors sit inside a slice, and neither changes what the engine drives at
+its pins, so no test is added for them. The mutant check's own equivalence
+attempt ran out of its time limit on both, which is why they are listed as
+survivors rather than replaced. No other proof has been run for them.
+
+.. list-table:: Survivors of the draw (default seed)
+   :header-rows: 1
+
+   * - Draw
+     - Change reported
+     - Register affected
+   * - 3
+     - ``rtl/rs_north_queue.v:156``, bit 2 of ``sum[2:0] - 3'd7`` stuck at 0, in the logic of ``u_slice3.u_north_queue.row1_slot``
+     - none
+   * - 27
+     - ``rtl/cell_clock_gate.v:10``, ``test_mode`` stuck at 1 at pin SE of ``u_slice1.u_write_stage.u_clock_gate.u_icg``
+     - write stage of ``u_slice1``, loaded on every edge
+
+In draw 3, ``ring_add`` uses the difference only when the sum of the slot and
+the step is above 6. For ``row1_slot`` the slot is ``tail_slot`` (at most 7)
+and the step is ``row_valid[0]``, so the difference is used only for a sum of
+7 or 8, where ``sum[2:0] - 3'd7`` is 0 or 1. Bit 2 is 0 in both cases, in any
+state, so the mutated net matches the original in every cycle.
+
+In draw 27 the write stage loads ``write_input_data`` on every edge, where the
+original loads it only in the cycle after ``north_wr_valid``. The write input
+itself changes only on ``north_wr_valid``, so both copies hold the last
+captured beat once that beat has reached the stage. They can differ only after
+a beat that the write input captured while the slice was in reset, because the
+reset clears ``write_input_valid`` but not the data. The spine never accepts
+such a beat, since ``north_wr_ready`` rises on the edge at which the slices
+leave reset, and the next accepted beat reaches the stage in both copies
+before its write step reads it. The array and the south pass read the stage
+only in a write step (``cmd_src`` low), so the difference never reaches
+``north_rd_data`` or ``south_out_data``. The mutant changes only the clock
+activity of the register.
