@@ -97,7 +97,10 @@ At commit ``a5c5eb0``, with ``signoff run ... --only`` and four jobs:
    * - ``mutants``
      - PASS, 28 of 30 and 20 of 20 (519 s). The two survivors lie in the
        slice: bit 2 of a subtraction in the north queue's row 1 slot count,
-       and the test-mode pin of a clock gate stuck at 1
+       and the test-mode pin of the write stage's clock gate stuck at 1. No
+       legal input shows either at the engine's pins, for the reasons in the
+       mutants page's "Surviving engine mutants"; the tool's own proofs of
+       both ran out of time
    * - ``make xcheck``
      - PASS, no unknown control output after reset, 3 runs
 
@@ -153,8 +156,8 @@ What failed or went unchecked
 -----------------------------
 
 - The page rate misses the requirement, 40.22 against 40 cycles a page.
-- The mutants were drawn again by the tool after the change; two survive, and
-  both are in the unchanged slice.
+- Two mutants survive, both in the unchanged slice. Their notes give the
+  reason from the RTL; no proof of either was completed.
 - The engine grows by about 12,000 cells against a plan that it already
   exceeds about twofold.
 - Gate-level simulation, equivalence and timing of the routed engine are in
