@@ -215,6 +215,11 @@ each rule in full, in the section named.
      - drive ``south_peer_ready`` once out of reset, and grant south output
        credits only while ``south_link_ready`` is high
      - "South port: fragments in"
+   * - Transport
+     - grant from 1 to 65,535 south output credits ahead, and take a
+       fragment-9 beat only with ``south_out_valid``, since one that waits
+       for its credit shows on ``south_out_data`` early
+     - "South port: fragments out"
    * - Both
      - restart credits from zero after ``rst_n``, since the engine sends
        nothing without a credit and grants its own once both sides are ready

@@ -148,9 +148,9 @@ Size
 cells and 13,437 flops (56,751 and 9,998 before). The tag store grows from
 8,697 to 19,933 cells and from 2,547 to 5,948 flops with the 64 node map
 copies. The flat synthesis of the top has 59,051 cells. The floorplan sizes
-the spine from its synthesized area, so the spine is 106.272 um wide (85.968
-before) and the die 565.056 x 149.580 um (544.752 x 149.580 before); the
-spine's rows are 64.5% filled after placement.
+the spine from its synthesized area, so the spine is 107.568 um wide (85.968
+before) and the die 566.352 x 149.580 um (544.752 x 149.580 before), in the
+layout run ``release-5``.
 
 What failed or went unchecked
 -----------------------------
