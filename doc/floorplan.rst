@@ -8,8 +8,7 @@ mirrored about the y axis (MY). A north strip between the row and the die edge
 carries the clock trunk, the commands from the spine to the slices, the reset
 and test distribution and the north port buffers. A south strip carries the
 south port buffers. The figures on this page are from the floorplan and
-placement of run ``engine-route-5``, which ``engine-route-6`` to
-``engine-route-9`` reuse up to their ECO, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
+placement of run ``release-5``, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
 abstract and the spine's synthesized area each time you run it, so they follow
 the RTL.
 
@@ -40,18 +39,18 @@ Row and die
    * - spine
      -
      - 229.314
-     - 85.956
+     - 107.556
    * - ``u_slice2``
      - MY
-     - 317.430
+     - 339.030
      - 112.482
    * - ``u_slice3``
      - MY
-     - 432.054
+     - 453.654
      - 112.482
 
 Every block stands on y = 5.400 um and the slices are 136.620 um tall. The
-die is 544.752 um by 149.580 um.
+die is 566.352 um by 149.580 um.
 
 The die width is the sum of four slice widths, the spine width, four channels
 and one M5 pitch, rounded up to 0.432 um, the least common multiple of the
@@ -68,14 +67,14 @@ Spine
 -----
 
 The spine's width is the larger of two figures. The first is the synthesized
-cell area at 55% of the spine's rows (48,458 cells and 6,438.7 um2 give
-85.688 um). The rest of the rows is for the scan flops, which are a quarter
+cell area at 55% of the spine's rows (59,047 cells and 8,074.9 um2 give
+107.463 um). The rest of the rows is for the scan flops, which are a quarter
 larger than the flops they replace, for the repair buffers and for the clock
 tree. The second is the pin count of the busier spine edge at two M5 tracks a
 pin (195 pins, 18.720 um). Area sets the width today, and the result is
-rounded up to 85.968 um on the 0.432 um grid.
+rounded up to 107.568 um on the 0.432 um grid.
 
-After placement the spine's rows are 64.3% filled, which leaves 10 points
+After placement the spine's rows are 64.2% filled, which leaves 10 points
 for the clock tree and hold buffers below the check's limit of 75%. A spine at
 50% of its rows was 10 ps slower, and one at 60% was 24 ps faster but 69%
 filled after placement (run ``engine-place-3``).
@@ -86,7 +85,7 @@ free for buffers. Port, repair and clock buffers join no fence and are
 legalized where they are needed.
 
 At the plan's first estimate of 14,000 spine cells the spine would have been
-about 26 um wide. The spine synthesizes to 3.5 times that.
+about 26 um wide. The spine synthesizes to four times that.
 
 Channels and strips
 -------------------

@@ -67,3 +67,6 @@ release-4/rs_slice-signoff,6_final,0.01043,0.0,0.006151,,0,,
 release-4/rs_engine-signoff,6_final,0.004987,0.0,0.00924,,0,,
 release-4/rs_engine-release,6_final,0.004987,0.0,0.00924,,0,,
 release-4/rs_slice-release,6_final,0.01043,0.0,0.006151,,0,,
+engine-port-mends/wide-add,5_place,-0.13193,-1.13870,0.01283,,,71208,64549
+engine-port-mends/selection,5_place,-0.01364,-0.12564,0.01309,,,,
+engine-port-mends/late-pick,5_place,-0.00029,-0.00029,0.01369,,,,
