@@ -24,9 +24,9 @@ because the budget table misses in shift mode (see "Status").
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +5.0 ps, hold +9.2 ps; SIGNOFF PASS, release bars too | `release-4` (repeats `engine-route-9`, whose runs gave SIGNOFF OPEN on LVS wells with the slice's former taps) |
 | Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-4` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-4`, `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
-| Sustained cycles per page, worst edge | at most 40 | 40 | bench `test=workload` |
+| Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
-| Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.9 GB/s; a slot turns every 1,603 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
+| Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.6 GB/s; a slot turns about every 1,600 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
 | SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` in `release-4` (repeats `engine-route-9`, `slice-route-8`) |
 | Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-8` |
 | Channels and strips | at most 10 um | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 544.752 x 149.580 um | `make target-channels` in `release-4` (the die and floorplan of `engine-route-7`) |
@@ -35,43 +35,36 @@ because the budget table misses in shift mode (see "Status").
 | Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-4` (repeats `slice-route-8`, `engine-route-9`) |
 | Cells as placed | about 113,000 | 214,181 (4 x 39,743 + 55,209, port and repair buffers included, taps apart; 188,109 netlist cells), mostly the slice's two 256-bit buffers and the spine's 64-tag tables (not met) | `unit-cells`, the plan's "Cell count by unit" |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
-| Mutants | 26 of 30 and 14 of 20 | engine 29 of 30 and 20 of 20; slice 27 of 30 and 20 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | engine: `signoff run --only mutants` on the mended RTL; slice: sign-off in `release-5` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
 | Scan chains shift whole | every chain | slice 2 chains (184 s), engine 12 chains, longest 3,279 (1,662 s), both routed | `flow/checks/scan_flush.sh` in `make signoff` of `release-4` |
 | No unknown control output after reset | none | none of 11 | `make xcheck`, also in `release-4` |
 
 ## Status
 
-Release 1.0.2 is the release run `release-4`: one `make signoff` from a
-clean checkout of commit `183c6b9` into an empty build folder, in 6 hours 2 minutes
-(run record "Release run with one tap master: make signoff from a clean
-checkout"). Both levels give SIGNOFF PASS, and both pass the release bars
-(`signoff run --release`) on this run's databases. That commit changed only the
-slice's tap cell, to the engine's RVT master, which cleared the engine's LVS
-wells item (run record "Engine LVS wells: one tap master at both levels").
-The layouts differ from those of `release-2`, which repeated
-`slice-route-8` and `engine-route-9`, only in the slices' tap and fill
-masters, and the sign-off figures, flat timing and budget table are the
-same. The figures above come from it, or from the
-runs that it repeats, whose records hold more detail.
+The RTL was changed after release 1.0.2 to mend six defects at the engine's
+ports (run record "Engine port mends: six defects at the ports in one RTL
+change"; the plan's "RTL freeze" lists each change with its testbench
+phase). The slice is unchanged. The layout run `release-5` builds both
+levels again from an empty build folder with the mended RTL (commit
+`a5c5eb0` for every RTL file). Its slice gives SIGNOFF PASS with the figures
+of `release-4`; the engine rows above still give `release-4`, built from the
+RTL before the mends, until `release-5`'s engine sign-off is recorded.
 
 **The design is not signed off.** The project's budget table fails in shift
-mode, so `make signoff` ended with `signoff: FAIL: target-checks`. The miss
-is described below and stands in `signoff/pending`.
+mode, and the sustained page rate misses the requirement. Both misses stand in
+`signoff/pending`.
 
-Release 1.0.1 was the release run `release-2` at commit `d06b799`, and
-release 1.0 the release run `release-1` at commit `b37cb71`, which
-repeated `slice-route-8` and `engine-route-8`. In both, the engine gave
-SIGNOFF OPEN on its LVS wells item, then held on a `tool:` row, and the
-slice passed its release bars on `release-2`'s databases. Commit `f6bdc2d`,
-between them, changed the engine's ECO stage alone: its clock balance
-chooses the size and flavor of each slice's clock driver and of the spine's
-padding together (run record "Engine ECO balance by driver and padding
-size"). That brought every slice's registers within 2.8 ps of the spine's
-mean arrival at SS and 2.4 ps at FF (9.0 ps at FF before), engine setup from
-+0.3 to +5.0 ps and flat setup from +0.3 to +3.9 ps. The RTL was frozen at
-commit `a9951e7` (see the plan's "RTL freeze"); four changes were made after
-it, each from a report, and the plan lists them.
+Release 1.0.2 is the release run `release-4`: one `make signoff` from a
+clean checkout of commit `183c6b9` into an empty build folder (run record
+"Release run with one tap master: make signoff from a clean checkout"). Both
+levels gave SIGNOFF PASS and passed the release bars (`signoff run
+--release`). Releases 1.0.1 (`release-2`, commit `d06b799`) and 1.0
+(`release-1`, commit `b37cb71`) gave SIGNOFF OPEN at the engine on its LVS
+wells item, which one tap master at both levels cleared (run record "Engine
+LVS wells: one tap master at both levels"). The RTL was frozen at commit
+`a9951e7`; every change after it was made from a report or a failing test,
+and the plan's "RTL freeze" lists them.
 
 Closed: the specification and review table, the reference model and the two
 Murphi models (`make model`), the RTL at full size, the testbench with all
@@ -80,41 +73,38 @@ equivalence proof of the three surviving slice mutants, the constraints of
 both modes at both levels with the slice budgets revised once, both levels
 routed to GDS through their own stages with their ECOs, the hand-off views
 of both levels with their manifest (`make views`), the integration notes,
-and the scan flush, four-state reset, flat timing and target scripts. The
-slice and the engine both give SIGNOFF PASS in `release-4`. The slices'
-registers stand within 5 ps of the spine's mean arrival at both corners.
-Flat timing meets setup and hold in both modes in all four slice contexts.
+and the scan flush, four-state reset, flat timing and target scripts.
 
 Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
-- The slice port budgets miss 2,056 times, worst by 14.0 ps
-  (`release-4`, `release-2` and `engine-route-9`; 14.6 ps in `release-1`), all in shift mode: every slice
-  output misses its budget by 10.5 to 14.0 ps. The slice's budgets allow the engine at most
-  2,990 ps after `north_rd_data` and `scan_out` and 3,000 ps after
-  `south_out_data`, while the engine's limits give the chip 3,000 ps outside
-  each engine output in shift; the engine's route to its pin and the offset
-  of the register that flat timing counts the output delays from come on
-  top. The engine's figure is a locked limit, and the slice budgets stay as
-  revised once from the first flat run, so neither was changed. Every
-  functional budget is met in all four contexts (run records "Engine ECO
-  held to the slice port budgets" and "Engine second ECO round by cell
-  flavor").
-- The engine meets setup by 5.0 ps at the engine and 3.9 ps flat
-  (`south_in_valid` into the reply parser's array word select,
-  `release-4`, `release-2` and `engine-route-9`), with little margin left; `release-1` met it by 0.3 ps.
-- The engine is about twice the planned cell count (run record "Cell
-  counts by unit on the current RTL" and the plan's "Cell count by unit").
-- Sustained degraded reads reach 40.9 GB/s at a 1,500-cycle round trip
+- The sustained page rate is 40.22 cycles a page at the worst edge in the
+  workload run (seed 21), against 40. Writes give the array to waiting
+  survivors of degraded reads for at most one cycle a page, as the interface
+  allows, and the workload's degraded reads take that cycle in some pages.
+- The slice port budgets miss 2,056 times, worst by 14.0 ps (`release-4`),
+  all in shift mode: every slice output misses its budget by 10.5 to 14.0 ps.
+  The slice's budgets allow the engine at most 2,990 ps after `north_rd_data`
+  and `scan_out` and 3,000 ps after `south_out_data`, while the engine's
+  limits give the chip 3,000 ps outside each engine output in shift; the
+  engine's route to its pin and the offset of the register that flat timing
+  counts the output delays from come on top. The engine's figure is a locked
+  limit, and the slice budgets stay as revised once from the first flat run,
+  so neither was changed.
+- The engine is about twice the planned cell count, and the node map copy of
+  each tag added about 11,000 more (the plan's "Cell count by unit").
+- Sustained degraded reads reach 40.6 GB/s at a 1,500-cycle round trip
   against the plan's 44 GB/s, which is the 16 slots' bound (43.7 GB/s)
-  rounded up; a slot turns every 1,603 cycles.
-- Three slice mutants survive: each inverts one product bit in every
-  multiply, and every word that leaves the slice sums eight contributions.
-  `make mutant-proof` proves all three equivalent at the slice's pins
-  (403 s), assuming that every pattern entry lists exactly eight survivors
-  as the interface specification requires ("Surviving slice mutants"). The
-  engine does not check that count when a pattern is written, so a pattern
-  with an odd count would expose them.
+  rounded up.
+- Two mutants of the engine's draw survive, both in the slice. No legal
+  input shows either (the mutants page's "Surviving engine mutants"), and no
+  proof of either was completed. The slice's own draw is caught whole in
+  `release-5` (30 of 30); the three that survived it in `release-4` are
+  proven equivalent by `make mutant-proof` only under the interface's rule of
+  exactly eight survivors a pattern, which the engine does not check
+  ("Surviving slice mutants").
+- A transport that grants only one credit ahead sees each fragment-9 beat on
+  `south_out_data` before its `south_out_valid`, as the interface states.
 
 ## Layout of the repository
 
