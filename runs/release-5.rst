@@ -1,0 +1,93 @@
+Layout run of the mended RTL: release-5
+========================================
+
+.. image:: release-5.png
+   :width: 640
+
+The run built both levels from an empty build folder in ``/work/main`` on a
+new machine, with the committed defaults (eight threads for each OpenROAD
+stage). The slice came from commit ``a401c05``, whose slice inputs are those
+of every later commit, and the engine from commit ``a5c5eb0``, which holds the
+RTL of the port mends (run record "Engine port mends: six defects at the
+ports in one RTL change"). The steps ran one by one, not as one ``make
+signoff``: ``make slice-handoff``, ``make views RUN=release-5``, ``signoff``
+on each level (the engine with ``--record``), the scan flush of each level,
+``make xcheck`` and ``make target-checks``.
+
+Slice
+-----
+
+The slice's stages printed the lines of ``release-4``, and its sign-off gave
+the same figures::
+
+    SIGNOFF PASS rs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +10.43 ps at SS, hold +6.15 ps at FF, 55.60% utilization and 0.44%
+drop. Its bench is the engine's testbench, so its bench, mutant and coverage
+checks ran the mended RTL too: all twelve runs pass, and the mutant check
+caught 30 of 30 and 20 of 20 (27 of 30 in ``release-4``). The scan flush
+shifted both chains whole (294 s).
+
+Engine
+------
+
+The floorplan sized the spine for 59,047 synthesized cells (8,074.9 um2) at
+107.568 um, 21.6 um wider than before, so the die is 566.352 x 149.580 um.
+The spine's rows were 64.2% filled after placement. Timing by stage at SS,
+worst setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Worst endpoint
+   * - Placement, after repair
+     - -1.5 ps
+     - +13.8 ps
+     -
+   * - Global route, before repair
+     - -91.5 ps
+     - -2.0 ps
+     - ``u_slice3/cmd_pass_north``
+   * - Global route, after repair
+     - +0.2 ps
+     - +5.0 ps
+     - ``u_slice0/cmd_coef0[4]``
+   * - Detailed route, extracted, before the ECO
+     - -41.4 ps
+     - -1.7 ps at FF
+     -
+   * - ECO, placement wires
+     - -0.7 ps
+     - +10.0 ps at FF
+     -
+   * - Second ECO round and final, extracted
+     - -32.9 ps
+     - +8.3 ps at FF
+     - ``send_nodes[18]`` of the request queue
+
+Global route had no overflow (29.4% of the resources used), and detailed
+routing ended with 0 violations. The ECO added 4,958 cells, and its
+incremental route ended with 0 violations.
+
+The final database misses setup on five endpoints (TNS -67.8 ps)::
+
+    store_request -> u_request_queue.send_nodes[18]     -32.93
+    store_request -> u_write_sequencer.head_nodes[18]   -18.79
+    store_tag[0]  -> u_request_queue.send_page[31]       -8.15
+    store_request -> u_write_sequencer.head_nodes[52]    -2.41
+    south_in_header[42] -> (port path)                   -2.19
+
+Each runs from the write sequencer's ``store_request``, which selects the
+tag store's read port, through the 64-way read of the rows, which now hold
+each tag's node map copy beside its page (92 bits a row, spread over the
+spine), into the request queue and the write sequencer. Before the mends the
+nodes came from a 4-way select of four shared copies behind a 34-bit row
+read. The ECO repaired these paths on placement wires, and the extracted
+routing took 32 ps back. No repair on the routed database was run.
+
+The second ECO round brought ``south_in_valid`` into every slice within its
+budget again (three slices were 5.6 to 14.4 ps after their maximum after the
+first round) and every slice input above its minimum at FF.
