@@ -12,9 +12,9 @@ placement of run ``release-5``, and are recomputed by ``flow/rs_engine/floorplan
 abstract and the spine's synthesized area each time you run it, so they follow
 the RTL.
 
-.. figure:: ../runs/engine-route-7.png
+.. figure:: ../runs/release-5.png
 
-   The routed engine with the four slices merged in (run ``engine-route-7``,
+   The routed engine with the four slices merged in (run ``release-5``,
    from its GDS). The spine fills the middle, and the port buffers line both
    strips.
 

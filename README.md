@@ -8,7 +8,7 @@ to two lost fragments when a degraded read returns. It is built in ASAP7 for
 copies of one hardened coding slice (`rs_slice`, two of them mirrored) around a
 flat spine, in the top level `rs_engine`.
 
-<img src="runs/engine-route-9.png" alt="Routed engine, run engine-route-9" width="640">
+<img src="runs/release-5.png" alt="Routed engine, run release-5" width="640">
 
 ## Targets and results
 
