@@ -12,9 +12,10 @@ The slice (``rs_slice``) can also be reused on its own, in any of the four
 contexts that it was closed for.
 
 Every figure names the run that gave it, so that a later run can replace
-it. The release run ``release-4``, one ``make signoff`` from a clean
-checkout, repeats ``slice-route-8`` and ``engine-route-9``, so their figures
-below are also its figures. The register files have a typical view only, so every timing, power and
+it. The layout run ``release-5`` built the mended RTL; figures that name
+``slice-route-8`` or ``engine-route-9`` come from the RTL before the mends,
+which the release run ``release-4`` repeated, and the slice's figures are
+unchanged in ``release-5``. The register files have a typical view only, so every timing, power and
 drop figure that includes a slice is an estimate. The ports and their
 behaviour are specified in the interface specification, which this page does
 not repeat.
@@ -29,16 +30,16 @@ Outline and pins
      - Value
      - Run
    * - Die
-     - 544.752 x 149.580 um
-     - ``engine-route-7``
+     - 566.352 x 149.580 um
+     - ``release-5``
    * - Row
-     - slices 112.482 x 136.620 um at y = 5.400 um, spine 85.968 um wide,
+     - slices 112.482 x 136.620 um at y = 5.400 um, spine 107.556 um wide,
        channels 2.142 to 2.190 um, north strip 7.56 um, south strip 5.40 um
-     - ``engine-route-7``
+     - ``release-5``
    * - Spine port blocks
-     - x = 262.956 to 281.676 um on the north edge, 265.596 to 279.132 um
+     - x = 273.756 to 292.476 um on the north edge, 276.396 to 289.932 um
        on the south edge
-     - ``unit-cells``, same die as ``engine-route-7``
+     - ``release-5``
 
 Signals are routed up to M7, and only up to M6 inside the slices. The grid
 has M1 and M2 rails and straps on M5 to M9, with the supply pins on M9.
@@ -111,8 +112,8 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 376.9 / 236.3 ps
-     - ``engine-route-9``, routed, from its hand-off views
+     - 389.6 / 244.1 ps
+     - ``release-5``, routed, from its hand-off views
    * - ``ring_clk``
      - 4.0 ns, asynchronous to ``clk``
      - 10 ns
@@ -120,8 +121,8 @@ Clocks
      - ``unit-cells``, its tree alone at placement
 
 The engine's tree places the registers of all five blocks at the spine's
-mean arrival: in ``engine-route-9`` every slice's mean lay within 2.8 ps of it
-at SS and within 2.4 ps at FF, on the extracted wires after the ECO. Your
+mean arrival: in ``release-5`` every slice's mean lay within 5.6 ps of it
+at SS and within 2.7 ps at FF, on the extracted wires after the ECO. Your
 tree must treat each clock pin as a sink with the insertion delay above at
 each corner, so that the page cache's and the
 transport's registers on the port paths are clocked at the engine's mean

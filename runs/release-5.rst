@@ -72,7 +72,7 @@ Global route had no overflow (29.4% of the resources used), and detailed
 routing ended with 0 violations. The ECO added 4,958 cells, and its
 incremental route ended with 0 violations.
 
-The final database misses setup on five endpoints (TNS -67.8 ps)::
+The final database misses setup on 7 endpoints, -68.1 ps in all; the five worst::
 
     store_request -> u_request_queue.send_nodes[18]     -32.93
     store_request -> u_write_sequencer.head_nodes[18]   -18.79

@@ -21,7 +21,7 @@ because the budget table misses in shift mode (see "Status").
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-5` (the same figures as `release-4`, which also passed the release bars) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -32.9 ps at SS on five endpoints through the tag store's node map read, hold +8.3 ps at FF (not met) | `release-5`, final database with extracted wires |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF (not met) | `release-5`, final database with extracted wires |
 | Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-4` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-4`, `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
@@ -49,7 +49,7 @@ phase). The slice is unchanged. The layout run `release-5` built both
 levels again from an empty build folder with the mended RTL (commit
 `a5c5eb0` for every RTL file; run record "Layout run of the mended RTL:
 release-5"). Its slice gives SIGNOFF PASS with the figures of `release-4`.
-Its engine misses setup by 32.9 ps on five endpoints, where the tag store's
+Its engine misses setup by 32.9 ps on 7 endpoints, where the tag store's
 64-way read now carries each tag's node map copy; no repair on the routed
 database has been run. Rows that do not name `release-5` still come from
 `release-4`, built from the RTL before the mends.
@@ -81,7 +81,7 @@ and the scan flush, four-state reset, flat timing and target scripts.
 Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
-- The engine misses setup by 32.9 ps at SS (TNS -67.8 ps) in `release-5`,
+- The engine misses setup by 32.9 ps at SS on 7 endpoints (-68.1 ps in all) in `release-5`,
   from the write sequencer's `store_request` through the tag store's 64-way
   row read into the request queue's and the sequencer's node registers. The
   ECO met these paths on placement wires, and extraction took 32 ps back.
