@@ -22,8 +22,8 @@ because the budget table misses in shift mode (see "Status").
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-5` (the same figures as `release-4`, which also passed the release bars) |
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF (not met) | `release-5`, final database with extracted wires |
-| Timing flat across both levels, four contexts | met | setup +3.9 ps at SS, hold +6.2 ps at FF; shift mode setup +701.5 ps at SS, hold +6.2 ps at FF | flat timing of `release-4` (repeats `engine-route-9` with `slice-route-8`; `release-1`: setup +0.3 ps, hold +4.1 ps, shift hold +6.2 ps) |
-| Slice budgets revised once | revised and tabulated | revised and tabulated; every functional budget met in all four contexts; 2,056 port timings outside the revised budgets, worst -14.0 ps, all of them slice outputs in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-4`, `release-2` and `engine-route-9` (`release-1`: the same 2,056, worst -14.6 ps) |
+| Timing flat across both levels, four contexts | met | functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
+| Slice budgets revised once | revised and tabulated | revised and tabulated; 2,056 port timings outside the revised budgets, worst -6.9 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-5` (`release-4`: the same 2,056, worst -14.0 ps, all slice outputs in shift mode) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.6 GB/s; a slot turns about every 1,600 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
@@ -33,7 +33,7 @@ because the budget table misses in shift mode (see "Status").
 | Static IR drop, slice share | at most 0.6% | 0.44% on VSS, 0.36% on VDD | `slice-route-8` |
 | Static IR drop, engine share | at most 1.4% | 0.55% on VDD, 0.52% on VSS, each slice loaded with its own run's 29.75 mW | `engine-route-9` |
 | Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-4` (repeats `slice-route-8`, `engine-route-9`) |
-| Cells as placed | about 113,000 | 214,181 (4 x 39,743 + 55,209, port and repair buffers included, taps apart; 188,109 netlist cells), mostly the slice's two 256-bit buffers and the spine's 64-tag tables (not met) | `unit-cells`, the plan's "Cell count by unit" |
+| Cells as placed | about 113,000 | 224,197 (4 x 39,743 + 65,225 at the top, port and repair buffers included, taps apart), mostly the slice's two 256-bit buffers and the spine's 64-tag tables, now with a node map copy for each tag (not met) | top: placement of `release-5`; slice: `unit-cells`, the plan's "Cell count by unit" |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | engine: `signoff run --only mutants` on the mended RTL; slice: sign-off in `release-5` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
@@ -90,8 +90,9 @@ figure):
   workload run (seed 21), against 40. Writes give the array to waiting
   survivors of degraded reads for at most one cycle a page, as the interface
   allows, and the workload's degraded reads take that cycle in some pages.
-- The slice port budgets miss 2,056 times, worst by 14.0 ps (`release-4`),
-  all in shift mode: every slice output misses its budget by 10.5 to 14.0 ps.
+- The slice port budgets miss 2,056 times, worst by 6.9 ps on a slice output
+  in shift mode (`release-5`; in `release-4` all 2,056 were slice outputs in
+  shift mode, by 10.5 to 14.0 ps).
   The slice's budgets allow the engine at most 2,990 ps after `north_rd_data`
   and `scan_out` and 3,000 ps after `south_out_data`, while the engine's
   limits give the chip 3,000 ps outside each engine output in shift; the
