@@ -91,3 +91,27 @@ routing took 32 ps back. No repair on the routed database was run.
 The second ECO round brought ``south_in_valid`` into every slice within its
 budget again (three slices were 5.6 to 14.4 ps after their maximum after the
 first round) and every slice input above its minimum at FF.
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Scan flush, slice
+     - PASS, 2 chains shift whole (294 s)
+   * - Scan flush, engine
+     - PASS, 12 chains, longest 4,420, shift whole (3,431 s)
+   * - Four-state reset check (``make xcheck``)
+     - PASS, no unknown control output after reset, 3 runs
+   * - Flat timing of the views, four slice contexts
+     - FAIL: functional setup -32.9 ps at SS, on the engine's own paths;
+       functional hold +6.2 ps at FF; shift mode met
+   * - Budget table
+     - FAIL: budget margin -6.9 ps, 2,056 port timings outside the revised
+       budgets, the worst ``u_slice0/north_rd_data[218]`` in shift mode at
+       2,996.9 ps against 2,990
+   * - Manifest of the hand-off views
+     - PASS, 47 views

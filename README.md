@@ -37,8 +37,8 @@ because the budget table misses in shift mode (see "Status").
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | engine: `signoff run --only mutants` on the mended RTL; slice: sign-off in `release-5` |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains (184 s), engine 12 chains, longest 3,279 (1,662 s), both routed | `flow/checks/scan_flush.sh` in `make signoff` of `release-4` |
-| No unknown control output after reset | none | none of 11 | `make xcheck`, also in `release-4` |
+| Scan chains shift whole | every chain | slice 2 chains (294 s), engine 12 chains, longest 4,420 (3,431 s), both routed | `flow/checks/scan_flush.sh` on `release-5`'s databases |
+| No unknown control output after reset | none | none of 11 | `make xcheck` on the mended RTL |
 
 ## Status
 
