@@ -115,3 +115,40 @@ Own scripts
        2,996.9 ps against 2,990
    * - Manifest of the hand-off views
      - PASS, 47 views
+
+Engine sign-off
+---------------
+
+``signoff run signoff/rs_engine.toml -j 10 --record`` started on the final
+database at 18:19 UTC. These groups had reported when this record was
+written, 93 minutes later:
+
+::
+
+    PASS  lock, placement, design, structure, bench, coverage, grid, crossings,
+          equiv, macros, parasitics, electrical, corners, power, gatesim, lvs,
+          ir, rtl, routing, mutants (28 of 30, 20 of 20), drc (3 of 3)
+    FAIL  size         1 of 2 items passed
+            fail cells: 54522 cells (at most 51000), buffers and ties aside; 34000 planned
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.032932 ns (at least 0), u_spine.u_write_sequencer.store_request$_SDFF_PP0_/QN to u_spine.u_request_queue.send_nodes[18]$_DFFE_PP_/D; 7 of 31187 endpoints miss, by 0.06806 ns in all
+
+The ``clocks`` group had not finished, and the groups after it (among them
+``goals``, ``levels`` and ``record``) had not reported, so the run's verdict
+is not recorded here and ``runs/signoff.csv`` keeps the engine's figures of
+``release-4``. LVS passes all seven items, wells among them, and DRC passes
+its three items on 171 of the die's 855 windows.
+
+What failed or went unchecked
+-----------------------------
+
+- Engine setup, -32.9 ps on 7 endpoints through the tag store's row read;
+  no repair on the routed database was run.
+- The top's cell count, 54,522 against the size check's 51,000.
+- The engine's sign-off verdict, its ``clocks`` group and the groups after
+  it, and ``--record``, as above.
+- ``make target-checks`` (SLVT share, utilization, channels and summed
+  drop) did not run on this run's databases, since it reads the engine's
+  finished sign-off report.
+- The register file has a typical view only, so every figure that includes a
+  slice is an estimate.
