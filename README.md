@@ -112,6 +112,11 @@ figure):
   proven equivalent by `make mutant-proof` only under the interface's rule of
   exactly eight survivors a pattern, which the engine does not check
   ("Surviving slice mutants").
+- The engine's sign-off of `release-5` fails size (54,522 top cells against
+  51,000) and slack as above; its `clocks` group and the groups after it had
+  not reported when the record was written, so the verdict is not recorded,
+  and the SLVT, utilization, channel and summed-drop scripts were not run on
+  this run (run record "Layout run of the mended RTL: release-5").
 - A transport that grants only one credit ahead sees each fragment-9 beat on
   `south_out_data` before its `south_out_valid`, as the interface states.
 
