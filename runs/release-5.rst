@@ -119,25 +119,25 @@ Own scripts
 Engine sign-off
 ---------------
 
-``signoff run signoff/rs_engine.toml -j 10 --record`` started on the final
-database at 18:19 UTC. These groups had reported when this record was
-written, 93 minutes later:
+``signoff run signoff/rs_engine.toml -j 10 --record`` ran on the final
+database from 18:19 to 19:54 UTC (clocks last, at 5,708 s)::
 
-::
-
-    PASS  lock, placement, design, structure, bench, coverage, grid, crossings,
-          equiv, macros, parasitics, electrical, corners, power, gatesim, lvs,
-          ir, rtl, routing, mutants (28 of 30, 20 of 20), drc (3 of 3)
     FAIL  size         1 of 2 items passed
             fail cells: 54522 cells (at most 51000), buffers and ties aside; 34000 planned
     FAIL  slack        35 of 36 items passed
             fail setup/func/SS: -0.032932 ns (at least 0), u_spine.u_write_sequencer.store_request$_SDFF_PP0_/QN to u_spine.u_request_queue.send_nodes[18]$_DFFE_PP_/D; 7 of 31187 endpoints miss, by 0.06806 ns in all
+    FAIL  goals        1 of 3 items passed
+            fail die_area_um2: 84715 (at most 83000)
+            fail bench_page_cycles: 40.22 (at most 40) [open: ...]
+    SIGNOFF FAIL rs_engine (not signed off): 26 passed; failed: size, slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-The ``clocks`` group had not finished, and the groups after it (among them
-``goals``, ``levels`` and ``record``) had not reported, so the run's verdict
-is not recorded here and ``runs/signoff.csv`` keeps the engine's figures of
-``release-4``. LVS passes all seven items, wells among them, and DRC passes
-its three items on 171 of the die's 855 windows.
+Every other group passes, LVS (7 of 7, wells among them), DRC (3 of 3 on 171
+of the die's 855 windows), clocks, levels, gatesim, equivalence, mutants (28
+of 30, 20 of 20) and ir among them. The rows for size, slack and the die area
+were added to ``signoff/pending`` after the run had read it, so the run
+gives FAIL and not OPEN. ``--record`` wrote the run's figures to
+``runs/signoff.csv``: setup -32.9 ps, hold +8.3 ps, power 136.48 mW
+(estimate), die 84,715 um2, 59,047 synthesized cells.
 
 What failed or went unchecked
 -----------------------------
@@ -145,10 +145,8 @@ What failed or went unchecked
 - Engine setup, -32.9 ps on 7 endpoints through the tag store's row read;
   no repair on the routed database was run.
 - The top's cell count, 54,522 against the size check's 51,000.
-- The engine's sign-off verdict, its ``clocks`` group and the groups after
-  it, and ``--record``, as above.
+- The die area goal, 84,715 against 83,000 um2.
 - ``make target-checks`` (SLVT share, utilization, channels and summed
-  drop) did not run on this run's databases, since it reads the engine's
-  finished sign-off report.
+  drop) was not run on this run's databases.
 - The register file has a typical view only, so every figure that includes a
   slice is an estimate.

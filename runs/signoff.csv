@@ -1,20 +1,20 @@
 name,figure,value
 rs_engine,bench_degraded_latency_cycles,8
-rs_engine,bench_degraded_read_bytes_per_ns,40.9
-rs_engine,bench_page_cycles,40
-rs_engine,cell_area_um2,8544.22
-rs_engine,core_area_um2,81189.8
-rs_engine,die_area_um2,81484
+rs_engine,bench_degraded_read_bytes_per_ns,40.6
+rs_engine,bench_page_cycles,40.22
+rs_engine,cell_area_um2,11210.8
+rs_engine,core_area_um2,84409.1
+rs_engine,die_area_um2,84714.9
 rs_engine,excepted_endpoints,208
 rs_engine,exceptions,18
-rs_engine,hold_slack_ns,0.00924
+rs_engine,hold_slack_ns,0.008328
 rs_engine,max_delays_ns,1
 rs_engine,period_ns,1
-rs_engine,power_mw,132.09
-rs_engine,setup_slack_ns,0.004987
-rs_engine,synth_cells,48458
-rs_engine,timed_endpoints,50268
-rs_engine,wire_length_um,482929
+rs_engine,power_mw,136.478
+rs_engine,setup_slack_ns,-0.032932
+rs_engine,synth_cells,59047
+rs_engine,timed_endpoints,66750
+rs_engine,wire_length_um,590066
 rs_slice,bench_degraded_latency_cycles,8
 rs_slice,bench_degraded_read_bytes_per_ns,40.9
 rs_slice,bench_page_cycles,40

@@ -21,7 +21,7 @@ because the budget table misses in shift mode (see "Status").
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-5` (the same figures as `release-4`, which also passed the release bars) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF (not met) | `release-5`, final database with extracted wires |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | `release-5` |
 | Timing flat across both levels, four contexts | met | functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; 2,056 port timings outside the revised budgets, worst -6.9 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-5` (`release-4`: the same 2,056, worst -14.0 ps, all slice outputs in shift mode) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
@@ -112,11 +112,11 @@ figure):
   proven equivalent by `make mutant-proof` only under the interface's rule of
   exactly eight survivors a pattern, which the engine does not check
   ("Surviving slice mutants").
-- The engine's sign-off of `release-5` fails size (54,522 top cells against
-  51,000) and slack as above; its `clocks` group and the groups after it had
-  not reported when the record was written, so the verdict is not recorded,
-  and the SLVT, utilization, channel and summed-drop scripts were not run on
-  this run (run record "Layout run of the mended RTL: release-5").
+- The engine's sign-off of `release-5` gives SIGNOFF FAIL: size (54,522 top
+  cells against 51,000), slack as above, and the goals of die area (84,715
+  against 83,000 um2) and page rate. The SLVT, utilization, channel and
+  summed-drop scripts were not run on this run (run record "Layout run of
+  the mended RTL: release-5").
 - A transport that grants only one credit ahead sees each fragment-9 beat on
   `south_out_data` before its `south_out_valid`, as the interface states.
 
