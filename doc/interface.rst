@@ -167,7 +167,9 @@ rises again at most two cycles after the resource is freed.
 The request queue has 64 entries. Every accepted write, read and degraded read
 takes one, and entries are freed in command order: a write's once it has sent
 its last parity beat, a read's once it starts sending its requests, and a
-cancelled read's when its turn comes. For example, reads cancelled behind a
+cancelled read's when its turn comes. A degraded read whose pattern entry is
+not valid when its turn comes frees its entry then, without sending a request,
+and waits in its slot. For example, reads cancelled behind a
 write whose data has not come keep their entries, and a later write can then
 wait at the port with slots free.
 
