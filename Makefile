@@ -53,7 +53,7 @@ ci-unit:
 	  '  assign GCLK = CLK & enable_latch;' 'endmodule' > build/ci/unit/clock_gate.v
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module reset_tb \
 	  --Mdir build/ci/unit/reset_obj -o reset_tb tests/unit/reset_tb.v $(RESET_TB_RTL) \
-	  sim/fakeregfile_64x64.v build/ci/unit/clock_gate.v > build/ci/unit/reset_build.log 2>&1 \
+	  sim/fakeregfile_64x64.v sim/kit_cells.v build/ci/unit/clock_gate.v > build/ci/unit/reset_build.log 2>&1 \
 	  || { tail -20 build/ci/unit/reset_build.log; exit 1; }
 	build/ci/unit/reset_obj/reset_tb > build/ci/unit/reset_run.log; grep -v '^- ' build/ci/unit/reset_run.log | tail -2
 	grep -v '^- ' build/ci/unit/reset_run.log | tail -1 | grep -qx 'BENCH PASS'

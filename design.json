@@ -1,6 +1,10 @@
 {
  "top": "rs_engine",
  "files": [
+  "rtl/cell_and4.v",
+  "rtl/cell_and5.v",
+  "rtl/cell_or_and2.v",
+  "rtl/cell_or_and3.v",
   "rtl/cell_clock_gate.v",
   "rtl/cell_sync.v",
   "rtl/rs_array_scheduler.v",

@@ -26,6 +26,10 @@
  "bench": {
   "top": "rs_engine_tb",
   "files": [
+   "rtl/cell_and4.v",
+   "rtl/cell_and5.v",
+   "rtl/cell_or_and2.v",
+   "rtl/cell_or_and3.v",
    "rtl/cell_sync.v",
    "rtl/rs_array_scheduler.v",
    "rtl/rs_command.v",

@@ -28,7 +28,7 @@ module rs_request_queue #(
   output wire [3:0]         aside_set_slot,
   output wire               aside_clear_valid,
   output reg  [3:0]         aside_clear_slot,
-  output wire [5:0]         store_tag,
+  output reg  [63:0]        store_select,
   input  wire               store_grant,
   input  wire [31:0]        store_page,
   input  wire [59:0]        store_nodes,
@@ -93,6 +93,7 @@ module rs_request_queue #(
   wire             load_move;
   reg              load_degraded_next;
   reg  [5:0]       load_tag_next;
+  wire [63:0]      load_select_next;
   reg  [3:0]       load_slot_next;
   reg  [3:0]       load_generation_next;
   reg  [3:0]       load_pattern_next;
@@ -327,13 +328,20 @@ module rs_request_queue #(
     if (load_take) begin
       load_degraded <= load_degraded_next;
       load_tag <= load_tag_next;
+      store_select <= load_select_next;
       load_slot <= load_slot_next;
       load_generation <= load_generation_next;
       load_fragments <= load_degraded_next ? survivors_next : 10'h0FF;
     end
   end
 
-  assign store_tag = load_tag;
+  // The load's tag is also held one-hot, in store_select, as the tag store's
+  // row select
+  rs_one_hot u_load_decode (
+    .enable (1'b1),
+    .index  (load_tag_next),
+    .select (load_select_next)
+  );
 
   // Request sender
   rs_lowest_one #(

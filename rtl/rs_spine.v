@@ -352,10 +352,10 @@ module rs_spine #(
   wire [3:0]  aside_set_slot;
   wire        aside_clear_valid;
   wire [3:0]  aside_clear_slot;
-  wire [5:0]  queue_store_tag;
+  wire [63:0] queue_store_select;
   wire        queue_store_grant;
   wire        write_store_request;
-  wire [5:0]  write_store_tag;
+  wire [63:0] write_store_select;
   wire [31:0] store_page;
   wire [59:0] store_nodes;
   wire        request_valid;
@@ -460,8 +460,8 @@ module rs_spine #(
     .write_tag     (accept_tag),
     .write_page    (accept_page),
     .first_request (write_store_request),
-    .first_tag     (write_store_tag),
-    .second_tag    (queue_store_tag),
+    .first_select  (write_store_select),
+    .second_select (queue_store_select),
     .second_grant  (queue_store_grant),
     .read_page     (store_page),
     .read_nodes    (store_nodes)
@@ -543,7 +543,7 @@ module rs_spine #(
     .aside_set_slot     (aside_set_slot),
     .aside_clear_valid  (aside_clear_valid),
     .aside_clear_slot   (aside_clear_slot),
-    .store_tag          (queue_store_tag),
+    .store_select       (queue_store_select),
     .store_grant        (queue_store_grant),
     .store_page         (store_page),
     .store_nodes        (store_nodes),
@@ -702,7 +702,7 @@ module rs_spine #(
     .south_out_credit    (south_out_credit),
     .south_link_ready    (south_link_ready_register),
     .store_request       (write_store_request),
-    .store_tag           (write_store_tag),
+    .store_select        (write_store_select),
     .store_page          (store_page),
     .store_nodes         (store_nodes),
     .request_alone_want  (request_alone_want),

@@ -18,7 +18,7 @@ module rs_write_sequencer #(
   input  wire         south_out_credit,
   output reg          south_link_ready,
   output wire         store_request,
-  output wire [5:0]   store_tag,
+  output reg  [63:0]  store_select,
   input  wire [31:0]  store_page,
   input  wire [59:0]  store_nodes,
   input  wire         request_alone_want,
@@ -96,9 +96,20 @@ module rs_write_sequencer #(
     end
   end
 
+  // The next write's tag is also held one-hot, in store_select, as the tag
+  // store's row select
+  wire [63:0]       queue_head_select;
+
+  rs_one_hot u_head_decode (
+    .enable (1'b1),
+    .index  (queue_head[13:8]),
+    .select (queue_head_select)
+  );
+
   always @(posedge clk) begin
     if (advance) begin
       next_write <= queue_head;
+      store_select <= queue_head_select;
     end
   end
 
@@ -131,7 +142,6 @@ module rs_write_sequencer #(
     end
   end
   assign store_request = load;
-  assign store_tag = next_write[13:8];
   assign accept = north_wr_ready & north_wr_valid;
   assign last_line = line == 5'd31;
 

@@ -52,10 +52,13 @@ puts "floorplan: [llength $data_ports] slice data ports, [llength $spine_north] 
   [llength $spine_south] south"
 
 # Size the spine for its cells and for its pins
-# The synthesized area fills 55% of the spine's rows, which leaves room for
-# the scan flops, repair buffers and the clock tree. The pins stand two M5
-# tracks apart, so the spine is never narrower than its busier edge.
-set spine_utilization [expr {[info exists ::env(SPINE_UTILIZATION)] ? $::env(SPINE_UTILIZATION) : 0.55}]
+# The synthesized area fills 59% of the spine's rows. The scan flops, repair
+# buffers and the clock tree take the rest, up to the floorplan check's 75%
+# after placement. The die area goal of 83,000 um2 sets the fill: each tag's
+# node map copy puts 3,840 flops in the spine, and at 55% the spine would be
+# 101 um wide and the die over the goal. The pins stand two M5 tracks apart,
+# so the spine is never narrower than its busier edge.
+set spine_utilization [expr {[info exists ::env(SPINE_UTILIZATION)] ? $::env(SPINE_UTILIZATION) : 0.59}]
 set pin_pitch 0.096
 set grid 0.432
 set spine_for_area [expr {$spine_area / $spine_utilization / $slice_height}]

@@ -45,7 +45,7 @@ done
 # Compile
 echo "xcheck: compiling rs_engine and the bench"
 iverilog -g2005 -o $build/xcheck.vvp -s xcheck_tb $root/tests/xcheck/xcheck_tb.v $sources \
-  $root/sim/fakeregfile_64x64.v $build/ICGx1_ASAP7_75t_R.v > $build/compile.log 2>&1 \
+  $root/sim/fakeregfile_64x64.v $root/sim/kit_cells.v $build/ICGx1_ASAP7_75t_R.v > $build/compile.log 2>&1 \
   || { tail -20 $build/compile.log; fail "the bench did not compile (see $build/compile.log)"; }
 
 # Run the reset orders: together, ring first and core last, core first and ring last
