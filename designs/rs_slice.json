@@ -40,6 +40,7 @@
    "rtl/rs_one_hot.v",
    "rtl/rs_pattern_table.v",
    "rtl/rs_regfile.v",
+   "rtl/rs_register_copy.v",
    "rtl/rs_reply_decode.v",
    "rtl/rs_reply_parser.v",
    "rtl/rs_request_queue.v",

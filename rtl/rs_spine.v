@@ -355,6 +355,7 @@ module rs_spine #(
   wire [63:0] queue_store_select;
   wire        queue_store_grant;
   wire        write_store_request;
+  wire [7:0]  write_store_request_rows;
   wire [63:0] write_store_select;
   wire [31:0] store_page;
   wire [59:0] store_nodes;
@@ -460,6 +461,7 @@ module rs_spine #(
     .write_tag     (accept_tag),
     .write_page    (accept_page),
     .first_request (write_store_request),
+    .first_request_rows (write_store_request_rows),
     .first_select  (write_store_select),
     .second_select (queue_store_select),
     .second_grant  (queue_store_grant),
@@ -702,6 +704,7 @@ module rs_spine #(
     .south_out_credit    (south_out_credit),
     .south_link_ready    (south_link_ready_register),
     .store_request       (write_store_request),
+    .store_request_rows  (write_store_request_rows),
     .store_select        (write_store_select),
     .store_page          (store_page),
     .store_nodes         (store_nodes),

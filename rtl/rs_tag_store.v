@@ -9,6 +9,7 @@ module rs_tag_store (
   input  wire [5:0]  write_tag,
   input  wire [31:0] write_page,
   input  wire        first_request,
+  input  wire [7:0]  first_request_rows,
   input  wire [63:0] first_select,
   input  wire [63:0] second_select,
   output wire        second_grant,
@@ -70,7 +71,13 @@ module rs_tag_store (
   // four or five of those, then the NAND of five. The cells are instantiated
   // because the area mapping turned the OR over the rows into chains of
   // two-input gates.
-  assign read_select = first_request ? first_select : second_select;
+  // first_request_rows holds copies of first_request, one for each eight rows
+  genvar row_index;
+  generate
+    for (row_index = 0; row_index < 64; row_index = row_index + 1) begin : g_select
+      assign read_select[row_index] = first_request_rows[row_index / 8] ? first_select[row_index] : second_select[row_index];
+    end
+  endgenerate
   assign read_select_n = ~read_select;
   assign second_grant = ~first_request;
 

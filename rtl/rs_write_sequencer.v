@@ -18,6 +18,7 @@ module rs_write_sequencer #(
   input  wire         south_out_credit,
   output reg          south_link_ready,
   output wire         store_request,
+  output wire [7:0]   store_request_rows,
   output reg  [63:0]  store_select,
   input  wire [31:0]  store_page,
   input  wire [59:0]  store_nodes,
@@ -142,6 +143,21 @@ module rs_write_sequencer #(
     end
   end
   assign store_request = load;
+
+  // Copies of the load register for the tag store's row selects
+  // Each copy drives the selects of eight rows, so that the store's read does
+  // not start with the fanout of one flop to all 64 rows.
+  genvar copy;
+  generate
+    for (copy = 0; copy < 8; copy = copy + 1) begin : g_request_copy
+      rs_register_copy u_copy (
+        .clk   (clk),
+        .reset (reset),
+        .d     (~head_valid_next & next_valid_next),
+        .q     (store_request_rows[copy])
+      );
+    end
+  endgenerate
   assign accept = north_wr_ready & north_wr_valid;
   assign last_line = line == 5'd31;
 
