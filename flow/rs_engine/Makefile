@@ -121,13 +121,13 @@ engine-check: $(ENGINE_BUILD)/5_place.odb
 	  $(ENGINE_OPENROAD) $(ENGINE_ROOT)/flow/checks/engine_targets.tcl
 
 # Clock tree, routing and fill
-ENGINE_INPUTS_cts := $(ENGINE_BUILD)/5_place.odb $(ENGINE_FLOW)/cts.tcl $(ENGINE_COMMON) \
+ENGINE_INPUTS_cts := $(ENGINE_BUILD)/5_place.odb $(ENGINE_FLOW)/cts.tcl $(ENGINE_FLOW)/legalize.tcl $(ENGINE_COMMON) \
   $(SLICE_VIEWS)/rs_slice_ss.clock $(SLICE_VIEWS)/rs_slice_ff.clock
 $(ENGINE_BUILD)/cts.inputs: $(ENGINE_BUILD)/5_place.odb
 $(ENGINE_BUILD)/6_cts.odb: $(ENGINE_BUILD)/cts.inputs
 	$(call engine_stage,cts)
 
-ENGINE_INPUTS_global_route := $(ENGINE_BUILD)/6_cts.odb $(ENGINE_FLOW)/global_route.tcl $(ENGINE_COMMON)
+ENGINE_INPUTS_global_route := $(ENGINE_BUILD)/6_cts.odb $(ENGINE_FLOW)/global_route.tcl $(ENGINE_FLOW)/legalize.tcl $(ENGINE_COMMON)
 $(ENGINE_BUILD)/global_route.inputs: $(ENGINE_BUILD)/6_cts.odb
 $(ENGINE_BUILD)/6_global_route.odb: $(ENGINE_BUILD)/global_route.inputs
 	$(call engine_stage,global_route)
@@ -141,7 +141,7 @@ $(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/route.inputs
 # Extraction rewrites the wires that it reads, so it has a session of its own.
 ENGINE_SHIFT_SDC := $(ENGINE_ROOT)/constraints/rs_engine.shift.sdc
 ENGINE_EXTRACT   := $(ENGINE_ROOT)/flow/rs_slice/extract.tcl
-ENGINE_INPUTS_eco := $(ENGINE_BUILD)/6_route.odb $(ENGINE_FLOW)/eco.tcl $(ENGINE_FLOW)/balance.tcl $(ENGINE_FLOW)/budgets.tcl \
+ENGINE_INPUTS_eco := $(ENGINE_BUILD)/6_route.odb $(ENGINE_FLOW)/eco.tcl $(ENGINE_FLOW)/legalize.tcl $(ENGINE_FLOW)/balance.tcl $(ENGINE_FLOW)/budgets.tcl \
   $(ENGINE_EXTRACT) $(ENGINE_SHIFT_SDC) $(ENGINE_COMMON) \
   $(SLICE_VIEWS)/rs_slice_ss.clock $(SLICE_VIEWS)/rs_slice_ff.clock
 $(ENGINE_BUILD)/eco.inputs: $(ENGINE_BUILD)/6_route.odb

@@ -1,6 +1,7 @@
 # Engine clock tree
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/legalize.tcl
 
 load_stage_corners $build/5_place.odb
 set db [ord::get_db]
@@ -144,7 +145,7 @@ foreach group [bisect $flops 16] {
 }
 puts "cts: [llength $flops] ungated flops behind $index leaf buffers"
 global_connect
-detailed_placement
+legalize
 
 # Build the spine's trees, on clk down to the gate copies and leaves
 # Clock wires are estimated on M5, whose resistance is a third of the
@@ -213,7 +214,7 @@ foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} { incr trunk_buffers }
 }
 puts "cts: trunk of $trunk_buffers buffers, repeated every [expr {$repeat_length / $dbu}] um at most"
-detailed_placement
+legalize
 
 # Time the clocks as built, with the SDC's port delays at the mean arrival
 set_propagated_clock [all_clocks]
@@ -367,7 +368,7 @@ proc match_at_ss {} {
       }
       incr done
     }
-    detailed_placement
+    legalize
     estimate_parasitics -placement
     set next [lindex [mean_slice_offsets] 0]
     puts [format "cts: %d delay buffers move the slices from %+.1f to %+.1f ps at SS" $done $offset $next]
@@ -473,7 +474,7 @@ if {$worst_offset > 5.0} {
   if {[lindex [mean_slice_offsets] 0] > 0} {
     incr step
     delay_loads clock_spine_delay$step $pad_master [spine_loads]
-    detailed_placement
+    legalize
   }
   foreach name {clock_spine_delay1 clock_trunk_delay1} {
     set inst [$block findInst $name]
@@ -489,7 +490,7 @@ if {$worst_offset > 5.0} {
   }
   puts "cts: cell choice took [expr {[clock seconds] - $started}] s"
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 set worst_offset [report_slice_arrivals "sized"]
 if {$worst_offset > 5.0} {
@@ -578,7 +579,7 @@ foreach index {0 1 2 3} {
   puts [format "cts: u_slice%d reset chain of %d buffers, %.1f ps at FF (target %.1f), %.1f ps at SS" \
     $index $count $fast $reset_target $slow]
 }
-detailed_placement
+legalize
 
 # Repair setup at SS, then hold at FF
 # Hold keeps 5 ps, which flat timing of the slices across both levels needs.
@@ -587,7 +588,7 @@ report_worst_slack -min
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 5
 repair_slice_minimums 10 1
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 write_db $build/6_cts.odb

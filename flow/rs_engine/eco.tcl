@@ -1,6 +1,7 @@
 # Engine slew and hold repair on the routed engine
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/legalize.tcl
 
 read_db $build/6_route.odb
 set block [ord::get_db_block]
@@ -150,7 +151,7 @@ foreach inst [$block getInsts] {
 
 # Legalize the new cells
 global_connect
-detailed_placement
+legalize
 foreach inst $routed {
   $inst setPlacementStatus PLACED
 }

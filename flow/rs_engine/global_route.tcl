@@ -1,6 +1,7 @@
 # Engine global route
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/legalize.tcl
 
 load_stage_corners $build/6_cts.odb 1
 set block [ord::get_db_block]
@@ -34,7 +35,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 5
 global_connect
-detailed_placement
+legalize
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_global_route_congestion.rpt -verbose
 
