@@ -337,7 +337,7 @@ with its units kept as modules: in the slice the four units below, with
 everything inside them flattened, and in the spine every module, added up by
 the unit that holds it. A unit synthesized alone shares no logic across its
 edges, so the kept hierarchy comes out larger than the flat netlist (44,542
-cells against 38,602 in the slice, 68,722 against 59,051 at the top). The
+cells against 38,602 in the slice, 59,248 against 51,475 at the top). The
 unit figures are therefore upper bounds, and their shares are what counts.
 
 .. list-table:: Slice units, run ``unit-cells``
@@ -391,7 +391,7 @@ multiplier can be reduced to a constant one.
      - Flops
      - What sets the size
    * - Reply parser (``u_reply_parser``)
-     - 9,851
+     - 10,210
      - 465
      - headers of the eight buffered reply beats, the array and pass lanes'
        look-ups into the 64 tags and 16 slots with their decoders and row
@@ -402,12 +402,12 @@ multiplier can be reduced to a constant one.
      - state, generation and 32 taken-line bits for each of 64 tags, a clock
        gate for each tag, decoders for five update ports
    * - Tag store (``u_tag_store``)
-     - 19,933
+     - 9,388
      - 5,948
-     - page number and node map copy for each of 64 tags, the 64-way read
-       select
+     - page number and node map copy for each of 64 tags, the read as OR-AND
+       cells over the rows
    * - Slot table (``u_slot_table``)
-     - 7,575
+     - 7,589
      - 1,213
      - state, generation, owner, pattern and targets for each of 16 slots,
        a survivor mask for each of their 64 words, the slot picks
@@ -417,18 +417,20 @@ multiplier can be reduced to a constant one.
      - the five coefficient entries (800 coefficient bits, survivors and
        targets), the node map, ``DROPPED``, the read select
    * - Request queue (``u_request_queue``)
-     - 4,489
-     - 974
-     - 64-entry order queue and the write-order barrier, request assembly
+     - 4,833
+     - 1,038
+     - 64-entry order queue and the write-order barrier, request assembly,
+       the load's tag one-hot
    * - North tracker (``u_north_tracker``)
-     - 2,930
+     - 2,915
      - 170
      - mirror of the slices' north queues with tag and line, last-line flags
        for 64 tags
    * - Write sequencer (``u_write_sequencer``)
-     - 2,903
-     - 434
-     - write order queue for 16 slots, head write, south output credits
+     - 3,272
+     - 498
+     - write order queue for 16 slots, head write, south output credits,
+       the next write's tag one-hot
    * - Command port (``u_command``)
      - 1,480
      - 55
@@ -456,15 +458,15 @@ multiplier can be reduced to a constant one.
      - pattern copies, the step command to the slices, reset synchronizers
        and the four slice reset registers
    * - All units
-     - 68,722
-     - 13,437
-     - against 59,051 cells synthesized flat
+     - 59,248
+     - 13,565
+     - against 51,475 cells synthesized flat
 
 The estimate of 14,000 spine cells was set before the review added the 64
 page-cache tags (finding R3), which let healthy reads run without a slot.
 The tag table, the tag store and the request queue hold a state, a
 generation, a line mask, a page number and a node map copy for each tag, and
-a 64-entry order queue, and take 33,866 (49%) of the kept cells. The slot
+a 64-entry order queue, and take 23,665 (40%) of the kept cells. The slot
 count moves far less. Before each tag kept its own node map copy, the spine
 synthesized flat on its own (``rs_spine`` as top, the flow's settings) had
 47,905 cells with 16 slots and 44,882 with 12, so 12 slots would save 3,023 cells, 1.4% of the placed engine, and cut
@@ -472,9 +474,10 @@ degraded reads at a 1.5 us node round trip from 16 x 4 KB / 1.5 us = 44 GB/s
 to 33 GB/s. The slots therefore stay at 16. The top's port buffers (4,350)
 and placement repair (5,198) come on top of the spine, and the estimate of
 17,000 left the port buffers out (finding R12). The node map copy of each
-tag (see "RTL freeze") adds 11,236 kept cells to the tag store. Nothing has
-been added or removed to move the count, and the size stands as a missed
-target.
+tag (see "RTL freeze") puts 3,840 flops in the tag store; with its read built
+from OR-AND cells over the rows the tag store keeps 9,388 cells, 691 more than
+with four shared copies. Nothing has been added or removed to move the count,
+and the size stands as a missed target.
 
 RTL freeze
 ----------
@@ -660,3 +663,16 @@ called for each.
        the command port, and with degraded reads waiting for their entry the
        port never opened. Test: ``order``, phase
        ``node_map_changes_between_commands``.
+   * - Each of the tag store's two readers, the write sequencer and the
+       request queue, holds the tag that it reads also one-hot in a register
+       (``store_select``) that loads with the tag. The tag store reads its
+       rows as an OR over the rows of select and row, built from cell
+       wrappers: OR-AND cells of three rows on the flops' inverted outputs,
+       AND gates of four or five, then a NAND. The read stays in the same
+       cycle, so no port timing changes.
+     - Sign-off of ``release-5``: SIGNOFF FAIL on slack, size and goals.
+       Setup -32.9 ps at SS on 7 endpoints from ``store_request`` through
+       the 64-way row select of the six tag bits into ``send_nodes`` and
+       ``head_nodes``; 54,522 cells at the top against the size check's
+       51,000; a die of 84,715 um2 against the goal of 83,000. Test: the
+       sign-off groups slack, size and goals.
