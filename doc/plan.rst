@@ -337,7 +337,7 @@ with its units kept as modules: in the slice the four units below, with
 everything inside them flattened, and in the spine every module, added up by
 the unit that holds it. A unit synthesized alone shares no logic across its
 edges, so the kept hierarchy comes out larger than the flat netlist (44,542
-cells against 38,602 in the slice, 59,248 against 51,475 at the top). The
+cells against 38,602 in the slice, 59,440 against 51,783 at the top). The
 unit figures are therefore upper bounds, and their shares are what counts.
 
 .. list-table:: Slice units, run ``unit-cells``
@@ -391,7 +391,7 @@ multiplier can be reduced to a constant one.
      - Flops
      - What sets the size
    * - Reply parser (``u_reply_parser``)
-     - 10,210
+     - 10,284
      - 465
      - headers of the eight buffered reply beats, the array and pass lanes'
        look-ups into the 64 tags and 16 slots with their decoders and row
@@ -402,12 +402,12 @@ multiplier can be reduced to a constant one.
      - state, generation and 32 taken-line bits for each of 64 tags, a clock
        gate for each tag, decoders for five update ports
    * - Tag store (``u_tag_store``)
-     - 9,388
+     - 9,454
      - 5,948
      - page number and node map copy for each of 64 tags, the read as OR-AND
        cells over the rows
    * - Slot table (``u_slot_table``)
-     - 7,589
+     - 7,574
      - 1,213
      - state, generation, owner, pattern and targets for each of 16 slots,
        a survivor mask for each of their 64 words, the slot picks
@@ -417,20 +417,20 @@ multiplier can be reduced to a constant one.
      - the five coefficient entries (800 coefficient bits, survivors and
        targets), the node map, ``DROPPED``, the read select
    * - Request queue (``u_request_queue``)
-     - 4,833
+     - 4,931
      - 1,038
      - 64-entry order queue and the write-order barrier, request assembly,
        the load's tag one-hot
    * - North tracker (``u_north_tracker``)
-     - 2,915
+     - 2,789
      - 170
      - mirror of the slices' north queues with tag and line, last-line flags
        for 64 tags
    * - Write sequencer (``u_write_sequencer``)
-     - 3,272
-     - 498
+     - 3,367
+     - 506
      - write order queue for 16 slots, head write, south output credits,
-       the next write's tag one-hot
+       the next write's tag one-hot, eight copies of the load register
    * - Command port (``u_command``)
      - 1,480
      - 55
@@ -458,15 +458,15 @@ multiplier can be reduced to a constant one.
      - pattern copies, the step command to the slices, reset synchronizers
        and the four slice reset registers
    * - All units
-     - 59,248
-     - 13,565
-     - against 51,475 cells synthesized flat
+     - 59,440
+     - 13,573
+     - against 51,783 cells synthesized flat
 
 The estimate of 14,000 spine cells was set before the review added the 64
 page-cache tags (finding R3), which let healthy reads run without a slot.
 The tag table, the tag store and the request queue hold a state, a
 generation, a line mask, a page number and a node map copy for each tag, and
-a 64-entry order queue, and take 23,665 (40%) of the kept cells. The slot
+a 64-entry order queue, and take 23,829 (40%) of the kept cells. The slot
 count moves far less. Before each tag kept its own node map copy, the spine
 synthesized flat on its own (``rs_spine`` as top, the flow's settings) had
 47,905 cells with 16 slots and 44,882 with 12, so 12 slots would save 3,023 cells, 1.4% of the placed engine, and cut
@@ -475,7 +475,7 @@ to 33 GB/s. The slots therefore stay at 16. The top's port buffers (4,350)
 and placement repair (5,198) come on top of the spine, and the estimate of
 17,000 left the port buffers out (finding R12). The node map copy of each
 tag (see "RTL freeze") puts 3,840 flops in the tag store; with its read built
-from OR-AND cells over the rows the tag store keeps 9,388 cells, 691 more than
+from OR-AND cells over the rows the tag store keeps 9,454 cells, 757 more than
 with four shared copies. Nothing has been added or removed to move the count,
 and the size stands as a missed target.
 
