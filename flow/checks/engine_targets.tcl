@@ -33,7 +33,10 @@ if {![regexp {top_layer\s*=\s*"M([0-9])"} $limits -> top_layer]
 }
 set channel_limit 10.0
 set strip_limit 10.0
-set spine_utilization_limit 0.75
+# The spine's rows after placement leave room for the clock tree's leaf and
+# trunk buffers and for hold repair. The clock gate copies, 4.6% of the rows
+# in release-6, are made before placement and count in the fill.
+set spine_utilization_limit 0.80
 
 # Load the placed engine with its constraints, keeping the SDC's warnings
 source $root/flow/rs_engine/setup.tcl

@@ -107,7 +107,7 @@ $(ENGINE_BUILD)/scan.inputs: $(ENGINE_BUILD)/3_pdn.odb
 $(ENGINE_BUILD)/4_scan.odb: $(ENGINE_BUILD)/scan.inputs
 	$(call engine_stage,scan)
 
-ENGINE_INPUTS_place := $(ENGINE_BUILD)/4_scan.odb $(ENGINE_FLOW)/place.tcl $(ENGINE_FLOW)/port_buffers.tcl $(ENGINE_FLOW)/test_trees.tcl \
+ENGINE_INPUTS_place := $(ENGINE_BUILD)/4_scan.odb $(ENGINE_FLOW)/place.tcl $(ENGINE_FLOW)/gate_copies.tcl $(ENGINE_FLOW)/port_buffers.tcl $(ENGINE_FLOW)/test_trees.tcl \
   $(ENGINE_COMMON)
 $(ENGINE_BUILD)/place.inputs: $(ENGINE_BUILD)/4_scan.odb
 $(ENGINE_BUILD)/5_place.odb: $(ENGINE_BUILD)/place.inputs
@@ -121,7 +121,7 @@ engine-check: $(ENGINE_BUILD)/5_place.odb
 	  $(ENGINE_OPENROAD) $(ENGINE_ROOT)/flow/checks/engine_targets.tcl
 
 # Clock tree, routing and fill
-ENGINE_INPUTS_cts := $(ENGINE_BUILD)/5_place.odb $(ENGINE_FLOW)/cts.tcl $(ENGINE_FLOW)/legalize.tcl $(ENGINE_COMMON) \
+ENGINE_INPUTS_cts := $(ENGINE_BUILD)/5_place.odb $(ENGINE_FLOW)/cts.tcl $(ENGINE_FLOW)/gate_copies.tcl $(ENGINE_FLOW)/legalize.tcl $(ENGINE_COMMON) \
   $(SLICE_VIEWS)/rs_slice_ss.clock $(SLICE_VIEWS)/rs_slice_ff.clock
 $(ENGINE_BUILD)/cts.inputs: $(ENGINE_BUILD)/5_place.odb
 $(ENGINE_BUILD)/6_cts.odb: $(ENGINE_BUILD)/cts.inputs

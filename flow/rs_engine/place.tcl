@@ -11,6 +11,18 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_engine_dont_use
 
+# Copy the clock gates before the spine is spread
+# The clock tree stage copies each gate down to groups of 16 flops. Made
+# there, the 1,896 copies found no room in the spine's rows at 59%, and the
+# legalizer pushed 917 cells, 540 of them the tag store's, into the south
+# strip, up to 50 um from their nets (run release-6). Made here from the scan
+# stage's rough placement, they are spread with the spine.
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+source [file dirname [info script]]/gate_copies.tcl
+lassign [copy_clock_gates] gate_count copies
+puts "place: $gate_count clock gates, $copies copies added"
+
 # Buffer the ports in the strips
 # The spine's own cells are listed first, so that only they are fenced. The
 # resizer skips nets under case analysis, which would leave scan_en and
