@@ -64,11 +64,17 @@ proc copy_clock_gates {} {
       if {$index == 0} {
         $gate setLocation $x $y
       } else {
-        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+        # A copy made by an earlier pass may hold the name already
+        set suffix $index
+        while {[$block findInst "[$gate getName]_leaf$suffix"] ne "NULL"
+               || [$block findNet "[$gated_net getName]_leaf$suffix"] ne "NULL"} {
+          incr suffix
+        }
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$suffix"]
         foreach pin {CLK ENA SE} {
           [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+        set net [odb::dbNet_create $block "[$gated_net getName]_leaf$suffix"]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
         foreach flop $group {
