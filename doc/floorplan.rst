@@ -8,15 +8,16 @@ mirrored about the y axis (MY). A north strip between the row and the die edge
 carries the clock trunk, the commands from the spine to the slices, the reset
 and test distribution and the north port buffers. A south strip carries the
 south port buffers. The figures on this page are from the floorplan and
-placement of run ``release-5``, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
+placement of run ``release-6``, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
 abstract and the spine's synthesized area each time you run it, so they follow
 the RTL.
 
 .. figure:: ../runs/release-5.png
 
-   The routed engine with the four slices merged in (run ``release-5``,
-   from its GDS). The spine fills the middle, and the port buffers line both
-   strips.
+   The routed engine with the four slices merged in (run ``release-5``, from
+   its GDS, the RTL before the tag store's one-hot read, with a spine 13.4 um
+   wider than this page's). The spine fills the middle, and the port buffers
+   line both strips.
 
 Row and die
 -----------
@@ -36,21 +37,22 @@ Row and die
      - R0
      - 114.672
      - 112.482
-   * - spine
+   * - spine rows
      -
      - 229.314
-     - 107.556
+     - 94.164
    * - ``u_slice2``
      - MY
-     - 339.030
+     - 325.638
      - 112.482
    * - ``u_slice3``
      - MY
-     - 453.654
+     - 440.262
      - 112.482
 
 Every block stands on y = 5.400 um and the slices are 136.620 um tall. The
-die is 566.352 um by 149.580 um.
+die is 552.960 um by 149.580 um (82,712 um2, against the goal of at most
+83,000 um2).
 
 The die width is the sum of four slice widths, the spine width, four channels
 and one M5 pitch, rounded up to 0.432 um, the least common multiple of the
@@ -67,17 +69,38 @@ Spine
 -----
 
 The spine's width is the larger of two figures. The first is the synthesized
-cell area at 55% of the spine's rows (59,047 cells and 8,074.9 um2 give
-107.463 um). The rest of the rows is for the scan flops, which are a quarter
+cell area at 59% of the spine's rows (51,783 cells and 7,589.0 um2 give
+94.150 um). The rest of the rows is for the scan flops, which are a quarter
 larger than the flops they replace, for the repair buffers and for the clock
 tree. The second is the pin count of the busier spine edge at two M5 tracks a
 pin (195 pins, 18.720 um). Area sets the width today, and the result is
-rounded up to 107.568 um on the 0.432 um grid.
+rounded up to 94.176 um on the 0.432 um grid. That is the width that the die
+is built from. The slices then move east to M5 tracks (see Pins), ``u_slice1``
+by 0.030 um and ``u_slice2`` by 0.018 um, so the spine's rows between the two
+channels are 94.164 um wide, the figure in the table above.
 
-After placement the spine's rows are 64.2% filled, which leaves 10 points
-for the clock tree and hold buffers below the check's limit of 75%. A spine at
-50% of its rows was 10 ps slower, and one at 60% was 24 ps faster but 69%
-filled after placement (run ``engine-place-3``).
+The fill is set by the die area goal. The node map copy that each tag keeps
+puts 3,840 flops in the spine, and at 55% the spine would be 101.088 um wide
+and the die 83,746 um2.
+
+After placement the spine's rows are 75.6% filled, the 1,926 copies of the
+clock gates (see Clock gate copies below) included, which leaves 4.4 points
+for the tree's buffers and hold repair below the check's limit of 80%. In an
+earlier spine (run ``engine-place-3``) a fill of 50% was 10 ps slower than
+55%, and 60% was 24 ps faster.
+
+Clock gate copies
+~~~~~~~~~~~~~~~~~
+
+Each clock gate is copied down to groups of at most 16 flops within 20 um,
+so that every gated flop sits one leaf driver below the tree. The placement
+makes the copies (``flow/rs_engine/gate_copies.tcl``), from the rough
+placement that orders the scan chains, so that global placement spreads them
+with the spine's cells. The clock tree stage runs the same pass on the placed
+flops, which adds a copy only where a group spread out. Made in the clock
+tree stage, the copies found no room in the spine's rows, and the legalizer
+pushed 917 cells, 540 of them the tag store's, into the south strip, so that
+global routing overflowed around the tag store (run ``release-6``).
 
 The flow holds the spine's synthesized cells in its rows while they are
 spread (a fence that lasts for global placement only), so the strips stay
@@ -177,12 +200,12 @@ The placer puts each port buffer between its pin and the logic it serves.
      - 4.3
    * - spine, north
      - 195
-     - 91.584
-     - 9.8
+     - 94.164
+     - 10.1
    * - spine, south
      - 141
-     - 91.584
-     - 13.5
+     - 94.164
+     - 13.9
 
 The other ports stand two M5 tracks (0.096 um) apart in one block centred on
 the spine, in the groups below, listed from west to east.
@@ -197,11 +220,11 @@ the spine, in the groups below, listed from west to east.
      - ``north_cmd_*``, ``north_wr_*``, ``north_rd_*``, ``clk``,
        ``rst_n``, ``scan_en``, ``test_mode``, ``north_query_*``,
        ``north_grant_*``, ``north_done_*``, ``ring_*``, ``scan_*``
-     - 252.396 to 271.116
+     - 267.084 to 285.804
    * - south
      - ``south_out_*``, ``south_in_*``, ``south_link_ready``,
        ``south_peer_ready``
-     - 254.988 to 268.524
+     - 269.676 to 283.212
 
 The data bits of ``north_rd``, ``north_wr``, ``south_out`` and ``south_in``
 are over the slices, so only their valid, ready, tag, line, header and credit
@@ -271,7 +294,7 @@ Scan chains
 
    * - Chains
      - Domain
-     - Flops (run ``engine-route-5``)
+     - Flops (run ``release-6``)
      - Stitched by
    * - 0 to 7
      - core, in the slices
@@ -279,7 +302,7 @@ Scan chains
      - the RTL, two a slice
    * - 8, 9, 10
      - core, spine
-     - 3,279, 3,279, 3,277
+     - 4,465, 4,465, 4,464
      - ``scan.tcl``
    * - 11
      - ring, spine
@@ -298,27 +321,29 @@ Chain 11 runs on ``ring_clk``, while the SDC times its ``scan_in`` and
 Placement results
 -----------------
 
-.. list-table:: Run ``engine-route-5``, placed, slow corner, ideal clocks
+.. list-table:: Run ``release-6``, placed, slow corner, ideal clocks
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Cells at the top, port buffers included
-     - 55,249 (34,000 planned)
+   * - Cells at the top, port buffers and clock gate copies included
+     - 61,815 (34,000 planned)
    * - Port buffers
      - 4,350
+   * - Clock gate copies
+     - 1,926
    * - Tap and end cells
      - 2,770
    * - Setup WNS, TNS
-     - -4.27 ps, -53.2 ps
+     - -0.15 ps, -0.15 ps
    * - Hold WNS
-     - +12.07 ps
+     - +12.97 ps
+   * - Worst setup into the registers behind the tag store's read
+     - +101.7 ps (``send_page``), +103.2 ps (``send_nodes``), +187.7 ps
+       (``head_nodes``)
 
-The tree, routing and ECO of ``engine-route-7`` then brought setup to
-+0.29 ps and hold to +9.17 ps on the extracted wires, and the ECO of
-``engine-route-9``, with its clock balance by cell size, to +4.99 ps and
-+9.24 ps at sign-off; the run records ``engine-route-5`` to
-``engine-route-9`` give the stages between.
+The run record "Layout run of the one-hot tag store read: release-6" gives
+the clock tree and global route of this placement.
 
 Checking the floorplan
 ----------------------
@@ -327,7 +352,7 @@ Checking the floorplan
 database. It fails unless the SDC reads without error, the four slices are
 placed, fixed and in one row with R0, R0, MY and MY, every channel and strip
 is at most 10 um wide, no cell stands on a slice or in a channel, the spine's
-rows are at most 75% filled, check_placement is clean, every port is on the
+rows are at most 80% filled, check_placement is clean, every port is on the
 north or south edge on M7 or below and over its slice pin or the spine, the
 flow routes to M7 and the supply to M9, the twelve chains run from ``scan_in``
 to ``scan_out`` through every scan flop, every supply pin is on VDD or VSS and

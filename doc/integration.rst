@@ -12,10 +12,12 @@ The slice (``rs_slice``) can also be reused on its own, in any of the four
 contexts that it was closed for.
 
 Every figure names the run that gave it, so that a later run can replace
-it. The layout run ``release-5`` built the mended RTL; figures that name
-``slice-route-8`` or ``engine-route-9`` come from the RTL before the mends,
-which the release run ``release-4`` repeated, and the slice's figures are
-unchanged in ``release-5``. The register files have a typical view only, so every timing, power and
+it. The floorplan and placement of ``release-6`` are of the current RTL, whose
+engine has not been routed; figures that name ``release-5`` come from the
+routed engine of the RTL before the tag store's one-hot read, and figures
+that name ``slice-route-8`` or ``engine-route-9`` from the RTL before the
+port mends, which the release run ``release-4`` repeated. The slice's figures
+are unchanged in both later runs. The register files have a typical view only, so every timing, power and
 drop figure that includes a slice is an estimate. The ports and their
 behaviour are specified in the interface specification, which this page does
 not repeat.
@@ -30,16 +32,18 @@ Outline and pins
      - Value
      - Run
    * - Die
-     - 566.352 x 149.580 um
-     - ``release-5``
+     - 552.960 x 149.580 um
+     - ``release-6``
    * - Row
-     - slices 112.482 x 136.620 um at y = 5.400 um, spine 107.556 um wide,
-       channels 2.142 to 2.190 um, north strip 7.56 um, south strip 5.40 um
-     - ``release-5``
+     - slices 112.482 x 136.620 um at y = 5.400 um, spine rows 94.164 um
+       wide between the channels (the floorplan sizes the spine at 94.176 um,
+       and the slices' track alignment takes 0.012 um of it), channels 2.142
+       to 2.190 um, north strip 7.56 um, south strip 5.40 um
+     - ``release-6``
    * - Spine port blocks
-     - x = 273.756 to 292.476 um on the north edge, 276.396 to 289.932 um
+     - x = 267.084 to 285.804 um on the north edge, 269.676 to 283.212 um
        on the south edge
-     - ``release-5``
+     - ``release-6``
 
 Signals are routed up to M7, and only up to M6 inside the slices. The grid
 has M1 and M2 rails and straps on M5 to M9, with the supply pins on M9.
@@ -113,7 +117,8 @@ Clocks
      - 1.0 ns
      - 10 ns
      - 389.6 / 244.1 ps
-     - ``release-5``, routed, from its hand-off views
+     - ``release-5``, routed, from its hand-off views (``release-6``'s tree
+       on placement wires: 417.7 / 251.5 ps)
    * - ``ring_clk``
      - 4.0 ns, asynchronous to ``clk``
      - 10 ns

@@ -127,7 +127,7 @@ survivors rather than replaced. No other proof has been run for them.
    * - 3
      - ``rtl/rs_north_queue.v:156``, bit 2 of ``sum[2:0] - 3'd7`` stuck at 0, in the logic of ``u_slice3.u_north_queue.row1_slot``
      - none
-   * - 27
+   * - 30
      - ``rtl/cell_clock_gate.v:10``, ``test_mode`` stuck at 1 at pin SE of ``u_slice1.u_write_stage.u_clock_gate.u_icg``
      - write stage of ``u_slice1``, loaded on every edge
 
@@ -137,7 +137,7 @@ and the step is ``row_valid[0]``, so the difference is used only for a sum of
 7 or 8, where ``sum[2:0] - 3'd7`` is 0 or 1. Bit 2 is 0 in both cases, in any
 state, so the mutated net matches the original in every cycle.
 
-In draw 27 the write stage loads ``write_input_data`` on every edge, where the
+In draw 30 the write stage loads ``write_input_data`` on every edge, where the
 original loads it only in the cycle after ``north_wr_valid``. The write input
 itself changes only on ``north_wr_valid``, so both copies hold the last
 captured beat once that beat has reached the stage. They can differ only after

@@ -8,55 +8,73 @@ to two lost fragments when a degraded read returns. It is built in ASAP7 for
 copies of one hardened coding slice (`rs_slice`, two of them mirrored) around a
 flat spine, in the top level `rs_engine`.
 
-<img src="runs/release-5.png" alt="Routed engine, run release-5" width="640">
+<img src="runs/release-5.png" alt="Routed engine, run release-5, the last routed layout (RTL before the tag store's one-hot read)" width="640">
 
 ## Targets and results
 
 The figures come from the runs named, at SS with 5% OCV and 30 ps setup
 uncertainty, hold at FF with 8 ps, scan flops and clock gates. The register
 file has a typical view only, so every slice timing, power and drop figure is
-an estimate. Both levels give SIGNOFF PASS, but the design is not signed off,
-because the budget table misses in shift mode (see "Status").
+an estimate. The slice gives SIGNOFF PASS on the current RTL. The engine is
+not signed off: its last routed layout and sign-off (`release-5`, SIGNOFF
+FAIL) are of the RTL before the tag store's one-hot read, and the layout run
+of the current RTL (`release-6`) has not been routed (see "Status").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | `release-5` (the same figures as `release-4`, which also passed the release bars) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | `release-5` |
-| Timing flat across both levels, four contexts | met | functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | sign-off of `release-5`'s slice on the current RTL (the same figures as `release-4`, which also passed the release bars) |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: not routed; placed at setup -0.15 ps (ideal clocks), the tag store's readers +101.7 ps or more. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | placement of `release-6`; `release-5` |
+| Timing flat across both levels, four contexts | met | not run on the current RTL; RTL before the one-hot read: functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; 2,056 port timings outside the revised budgets, worst -6.9 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-5` (`release-4`: the same 2,056, worst -14.0 ps, all slice outputs in shift mode) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.6 GB/s; a slot turns about every 1,600 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
 | SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` in `release-4` (repeats `engine-route-9`, `slice-route-8`) |
 | Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-8` |
-| Channels and strips | at most 10 um | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 544.752 x 149.580 um | `make target-channels` in `release-4` (the die and floorplan of `engine-route-7`) |
+| Channels and strips, die | channels and strips at most 10 um, die at most 83,000 um2 | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 552.960 x 149.580 um (82,712 um2) | `flow/checks/engine_targets.tcl` on the placement of `release-6`, the floorplan of the current RTL |
 | Static IR drop, slice share | at most 0.6% | 0.44% on VSS, 0.36% on VDD | `slice-route-8` |
 | Static IR drop, engine share | at most 1.4% | 0.55% on VDD, 0.52% on VSS, each slice loaded with its own run's 29.75 mW | `engine-route-9` |
 | Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-4` (repeats `slice-route-8`, `engine-route-9`) |
-| Cells as placed | about 113,000 | 224,197 (4 x 39,743 + 65,225 at the top, port and repair buffers included, taps apart), mostly the slice's two 256-bit buffers and the spine's 64-tag tables, now with a node map copy for each tag (not met) | top: placement of `release-5`; slice: `unit-cells`, the plan's "Cell count by unit" |
+| Cells as placed | about 113,000 | 220,787 (4 x 39,743 + 61,815 at the top, port buffers and clock gate copies included, taps apart), mostly the slice's two 256-bit buffers and the spine's 64-tag tables with a node map copy for each tag (not met); the top's synthesized logic is 48,440 cells, buffers and ties aside, within the size check's 51,000 | top: placement of `release-6`, `signoff run --only size`; slice: `unit-cells`, the plan's "Cell count by unit" |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
-| Mutants | 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | engine: `signoff run --only mutants` on the mended RTL; slice: sign-off in `release-5` |
+| Mutants | 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | engine: `signoff run --only mutants` on the current RTL; slice: its sign-off on the current RTL |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains (294 s), engine 12 chains, longest 4,420 (3,431 s), both routed | `flow/checks/scan_flush.sh` on `release-5`'s databases |
-| No unknown control output after reset | none | none of 11 | `make xcheck` on the mended RTL |
+| Scan chains shift whole | every chain | slice 2 chains (294 s), engine 12 chains, longest 4,420 (3,431 s), both routed; not run on the current RTL's engine | `flow/checks/scan_flush.sh` on `release-5`'s databases |
+| No unknown control output after reset | none | none of 11 | `make xcheck` on the current RTL |
 
 ## Status
 
 The RTL was changed after release 1.0.2 to mend six defects at the engine's
 ports (run record "Engine port mends: six defects at the ports in one RTL
 change"; the plan's "RTL freeze" lists each change with its testbench
-phase). The slice is unchanged. The layout run `release-5` built both
-levels again from an empty build folder with the mended RTL (commit
-`a5c5eb0` for every RTL file; run record "Layout run of the mended RTL:
-release-5"). Its slice gives SIGNOFF PASS with the figures of `release-4`.
-Its engine misses setup by 32.9 ps on 7 endpoints, where the tag store's
-64-way read now carries each tag's node map copy; no repair on the routed
-database has been run. Rows that do not name `release-5` still come from
-`release-4`, built from the RTL before the mends.
+phase). The layout run `release-5` built both levels with the mended RTL
+(run record "Layout run of the mended RTL: release-5"): its slice gave
+SIGNOFF PASS, and its engine SIGNOFF FAIL on setup (-32.9 ps at SS through
+the tag store's 64-way read of each tag's node map copy), on the top's cell
+count (54,522 against 51,000) and on the die area (84,715 against 83,000
+um2).
 
-**The design is not signed off.** The engine misses setup in `release-5`,
-the project's budget table fails in shift mode, and the sustained page rate
-misses the requirement. Each miss stands in `signoff/pending`.
+The tag store now reads its rows through one-hot row selects held in
+registers and OR-AND cells, and the spine's rows are filled to 59% with
+synthesized area (the plan's "RTL freeze"; run record "Layout run of the
+one-hot tag store read: release-6"). The slice is unchanged and gives
+SIGNOFF PASS on this RTL, whose bench, mutant and coverage checks run the
+whole engine. For the engine the bench, coverage, mutants, the size check
+(48,440 cells against 51,000), the four-state reset check and the unit
+benches pass on this RTL, the floorplan gives a die of 82,712 um2, and the
+placement meets setup within 0.15 ps with ideal clocks, with the tag store's
+readers at least 101.7 ps clear. The clock gates are now copied at
+placement: copied in the clock tree stage, they had pushed 917 cells into
+the south strip, and global routing overflowed around the tag store.
+The engine of this RTL has not been routed, signed off,
+flat-timed or scan-flushed. Rows that name `release-5` for the engine are of
+the RTL before the one-hot read; rows that name no run of this RTL come from
+`release-4`.
+
+**The design is not signed off.** The engine of the current RTL is not
+routed, the project's budget table fails in shift mode, and the sustained
+page rate misses the requirement. Each miss of a sign-off or target run
+stands in `signoff/pending`.
 
 Release 1.0.2 is the release run `release-4`: one `make signoff` from a
 clean checkout of commit `183c6b9` into an empty build folder (run record
@@ -81,10 +99,11 @@ and the scan flush, four-state reset, flat timing and target scripts.
 Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
-- The engine misses setup by 32.9 ps at SS on 7 endpoints (-68.1 ps in all) in `release-5`,
-  from the write sequencer's `store_request` through the tag store's 64-way
-  row read into the request queue's and the sequencer's node registers. The
-  ECO met these paths on placement wires, and extraction took 32 ps back.
+- The engine of the current RTL is not routed (run record "Layout run of
+  the one-hot tag store read: release-6"), so its routed timing, sign-off,
+  flat timing, scan flush and target scripts have not run. Its pending rows
+  for setup and flat setup still give `release-5`'s figures, of the RTL
+  before the one-hot read.
 
 - The sustained page rate is 40.22 cycles a page at the worst edge in the
   workload run (seed 21), against 40. Writes give the array to waiting
@@ -100,8 +119,9 @@ figure):
   counts the output delays from come on top. The engine's figure is a locked
   limit, and the slice budgets stay as revised once from the first flat run,
   so neither was changed.
-- The engine is about twice the planned cell count, and the node map copy of
-  each tag added about 11,000 more (the plan's "Cell count by unit").
+- The engine is about twice the planned cell count as placed (the plan's
+  "Cell count by unit"); the top's synthesized logic is within the size
+  check.
 - Sustained degraded reads reach 40.6 GB/s at a 1,500-cycle round trip
   against the plan's 44 GB/s, which is the 16 slots' bound (43.7 GB/s)
   rounded up.
@@ -112,11 +132,6 @@ figure):
   proven equivalent by `make mutant-proof` only under the interface's rule of
   exactly eight survivors a pattern, which the engine does not check
   ("Surviving slice mutants").
-- The engine's sign-off of `release-5` gives SIGNOFF FAIL: size (54,522 top
-  cells against 51,000), slack as above, and the goals of die area (84,715
-  against 83,000 um2) and page rate. The SLVT, utilization, channel and
-  summed-drop scripts were not run on this run (run record "Layout run of
-  the mended RTL: release-5").
 - A transport that grants only one credit ahead sees each fragment-9 beat on
   `south_out_data` before its `south_out_valid`, as the interface states.
 
@@ -125,7 +140,7 @@ figure):
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of the engine, the spine units and the slice |
-| `sim/` | Behavioural model of the register-file macro for simulation |
+| `sim/` | Behavioural models of the register-file macro and of the kit cells that the RTL instantiates, for the simulators that do not read the kit |
 | `tb/` | Self-checking testbench of the engine (twelve runs) |
 | `model/` | Python reference model, vector generator and the Murphi models |
 | `tests/` | Vectors written by the model (`tests/cases/`) and unit benches |
