@@ -668,8 +668,10 @@ called for each.
        (``store_select``) that loads with the tag. The tag store reads its
        rows as an OR over the rows of select and row, built from cell
        wrappers: OR-AND cells of three rows on the flops' inverted outputs,
-       AND gates of four or five, then a NAND. The read stays in the same
-       cycle, so no port timing changes.
+       AND gates of four or five, then a NAND. Eight copies of the write
+       sequencer's load register (``rs_register_copy``) each drive the port
+       select of eight rows. The read stays in the same cycle, so no port
+       timing changes.
      - Sign-off of ``release-5``: SIGNOFF FAIL on slack, size and goals.
        Setup -32.9 ps at SS on 7 endpoints from ``store_request`` through
        the 64-way row select of the six tag bits into ``send_nodes`` and

@@ -180,3 +180,20 @@ now count in the fill at placement.
    * - Into the tag store's readers
      - +101.7 ps (``send_page``), +103.2 ps (``send_nodes``), +187.7 ps
        (``head_nodes``)
+
+Clock tree of the placement with the copies
+-------------------------------------------
+
+The tree stage added 96 copies where a group had spread in placement, and
+its legalization moved no cell more than 7.9 um. The south strip under the
+spine holds 92 cells after the tree (17 of the tag store), and the tag
+store's signal nets have 41,830 um of half perimeter (130,499 um when the
+tree stage made the copies). The slices' registers stand within 5.3 ps of
+the spine's mean at SS and 5.6 ps at FF (spine mean 418.2 ps at SS, 253.9
+ps at FF); the stage printed its own line for the FF offset::
+
+    cts: a slice's registers stand 5.6 ps from the spine's mean, more than 5
+
+After the tree's repair, setup is -3.64 ps at SS (TNS -4.38 ps) and hold
++3.63 ps at FF on placement wires, with the design area 71,957 um2 (87% of
+the core, slices included).
