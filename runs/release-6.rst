@@ -197,3 +197,60 @@ ps at FF); the stage printed its own line for the FF offset::
 After the tree's repair, setup is -3.64 ps at SS (TNS -4.38 ps) and hold
 +3.63 ps at FF on placement wires, with the design area 71,957 um2 (87% of
 the core, slices included).
+
+Global route of the placement with the copies
+---------------------------------------------
+
+Global routing now converges at once, with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              506338        204992           40.49%             0 /  0 /  0
+    M3              723143        358466           49.57%             0 /  0 /  0
+    M4              564340        163050           28.89%             0 /  0 /  0
+    M5              534053        174727           32.72%             0 /  0 /  0
+    M6              347761         17195            4.94%             0 /  0 /  0
+    M7              339236         20365            6.00%             0 /  0 /  0
+    Total          3014871        938795           31.14%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 708766 um
+
+The stage's repair and second route kept it at 31.16% with no overflow.
+Timing at SS on the routed estimates, from the stage's log::
+
+    global_route: before repair
+    worst slack max -85.62
+    worst slack min -1.63
+    tns max -2506.25
+    worst slack max -30.45
+    worst slack min 3.73
+
+The tag store's readers keep their margin (+40.5 ps into ``send_page``,
++76.2 ps into ``send_nodes``, +101.8 ps into ``head_nodes``). The worst
+paths are elsewhere in the spine::
+
+    u_command.accept_tag[0] -> u_request_queue.g_entry[40].stored[2]    -30.45
+    u_command.accept_tag[0] -> u_request_queue.g_entry[43].stored[2]    -29.92
+    -> u_reply_parser.array_word_select[35]                             -29.91
+    u_command.accept_tag[0] -> u_request_queue.g_entry[43].stored[3]    -27.87
+    -> u_reply_parser.array_word_select[46]                             -27.57
+
+The first runs from the command's accepted tag through the request queue's
+entry write to the 64 entries of its order queue, whose last buffer drives 64
+loads at a slew of 169 ps; the second group ends at the reply parser's word
+selects. In ``release-5`` the same stage ended at +0.2 ps after repair, with
+a spine 13.4 um wider and 64.2% filled.
+
+What failed or went unchecked
+-----------------------------
+
+- The engine of this RTL is not routed: detailed routing, the ECO rounds,
+  the final stage, GDS, hand-off views, the engine's sign-off, flat timing,
+  the scan flush and ``make target-checks`` have not run on it.
+- Setup misses by 30.45 ps at global route after repair (TNS -2,506 ps), on
+  the request queue's entry writes and the reply parser's word selects.
+- The engine's size and die area are met by the synthesized netlist and the
+  floorplan only; no sign-off run has judged them on this RTL.
+- The slice's sign-off on this RTL (``signoff run signoff/rs_slice.toml -j
+  4``) gave ``SIGNOFF PASS rs_slice: 29 passed``, with the figures of
+  ``release-5``.
+- The register file has a typical view only, so every figure that includes a
+  slice is an estimate.

@@ -74,5 +74,6 @@ release-5/rs_slice-signoff,6_final,0.01043,0.0,0.006151,,0,,
 release-5/rs_engine-signoff,6_final,-0.032932,-0.06806,0.008328,0,0,,
 release-6/one-port-select,5_place,-0.00372,-0.02335,0.01305,,,,59149
 release-6/load-copies,5_place,0.00070,0.0,0.01325,,,,59136
-release-6/load-copies-cts,6_cts,,,,60605,,,
+release-6/load-copies-cts,6_global_route,,,,60605,,,
 release-6/gate-copies-at-place,5_place,-0.00015,-0.00015,0.01297,,,,61815
+release-6/gate-copies-at-place,6_global_route,-0.03045,-2.50625,0.00373,0,,71957,

@@ -23,7 +23,7 @@ of the current RTL (`release-6`) has not been routed (see "Status").
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | sign-off of `release-5`'s slice on the current RTL (the same figures as `release-4`, which also passed the release bars) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: not routed; placed at setup -0.15 ps (ideal clocks), the tag store's readers +101.7 ps or more. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | placement of `release-6`; `release-5` |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: not routed; placed at setup -0.15 ps (ideal clocks), global route -30.45 ps at SS after repair, hold +3.73 ps, the tag store's readers +40.5 ps or more. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | placement and global route of `release-6`; `release-5` |
 | Timing flat across both levels, four contexts | met | not run on the current RTL; RTL before the one-hot read: functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; 2,056 port timings outside the revised budgets, worst -6.9 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-5` (`release-4`: the same 2,056, worst -14.0 ps, all slice outputs in shift mode) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
@@ -66,7 +66,9 @@ placement meets setup within 0.15 ps with ideal clocks, with the tag store's
 readers at least 101.7 ps clear. The clock gates are now copied at
 placement: copied in the clock tree stage, they had pushed 917 cells into
 the south strip, and global routing overflowed around the tag store.
-The engine of this RTL has not been routed, signed off,
+Copied at placement, global routing has no overflow, and setup misses by
+30.45 ps after the stage's repair, on the request queue's entry writes and
+the reply parser's word selects. The engine of this RTL has not been routed, signed off,
 flat-timed or scan-flushed. Rows that name `release-5` for the engine are of
 the RTL before the one-hot read; rows that name no run of this RTL come from
 `release-4`.
@@ -100,8 +102,11 @@ Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
 - The engine of the current RTL is not routed (run record "Layout run of
-  the one-hot tag store read: release-6"), so its routed timing, sign-off,
-  flat timing, scan flush and target scripts have not run. Its pending rows
+  the one-hot tag store read: release-6"): it stands at global route, with
+  no overflow and setup 30.45 ps short at SS after the stage's repair, on
+  the request queue's entry writes from the command's accepted tag and on
+  the reply parser's word selects. Its detailed route, ECO, sign-off, flat
+  timing, scan flush and target scripts have not run, and its pending rows
   for setup and flat setup still give `release-5`'s figures, of the RTL
   before the one-hot read.
 
