@@ -187,5 +187,5 @@ fails with a message where OpenROAD, `signoff`, `$FLOW_HOME` or Yosys's
 `read_slang` is missing (no package registry carries them), and then runs
 `make ci`, which runs the bench, mutant and coverage checks beside the flow
 (`CI_FUNCTION_JOBS`, six threads, beside the flow's eight). It passes with an
-empty `HOME`. On a clean clone of commit `d0b9f91` it took 1,074 s (18
+empty `HOME`. On a clean clone of commit `aeda00e` it took 1,584 s (26
 minutes) on a machine of 15 cores.
