@@ -66,6 +66,7 @@ module rs_command #(
   reg  [1:0]       buffer_pattern;
   reg  [31:0]      buffer_page;
   reg              buffer_refused;
+  reg  [3:0]       buffer_generation;
 
   wire             is_write;
   wire             is_read;
@@ -129,16 +130,19 @@ module rs_command #(
       buffer_pattern <= north_cmd_data[85:84];
       buffer_page <= north_cmd_data[31:0];
       buffer_refused <= in_refused;
+      buffer_generation <= tag_generation[4*in_tag +: 4];
     end
   end
 
-  // Look up the buffered tag
-  // The tag table takes an accepted command, a finished read and a cancel
-  // at the next edge, so its state seen from the buffer already counts the
-  // commands ahead of this one. A busy tag is refused, so the generation
-  // read here cannot change before the command is accepted.
+  // Next generation of the buffered tag
+  // The generation is read at the port, as the command enters the buffer.
+  // A tag's generation changes only when a command with that tag is
+  // accepted, and only the buffer's command is accepted, so the value can
+  // change after the read only at the edge that takes this command in, when
+  // the command ahead of it is accepted. A command behind one with its own
+  // tag is refused (in_busy), and a refused command's generation is not used.
   always @* begin
-    accept_tag_generation = tag_generation[4*buffer_tag +: 4] + 4'd1;
+    accept_tag_generation = buffer_generation + 4'd1;
   end
 
   // Decode

@@ -206,16 +206,20 @@ module rs_reply_parser #(
     end
   end
 
+  // A free head takes the pins in every cycle that no entry waits, and is
+  // valid only when a degraded reply arrived, so that south_in_valid reaches
+  // array_valid alone and not the enables of the head's 120 flops, as on the
+  // pass lane. Every use of the head is qualified by array_valid.
   assign waiting_entry = free_pointer + waiting_age;
   assign array_stays = array_valid & ~array_advance;
   assign array_from_entries = ~array_stays & waiting_found;
-  assign array_from_pins = ~array_stays & ~waiting_found & arrive & in_fields[20];
+  assign array_from_pins = ~array_stays & ~waiting_found;
 
   always @(posedge clk) begin
     if (reset) begin
       array_valid <= 1'b0;
     end else begin
-      array_valid <= array_stays | array_from_entries | array_from_pins;
+      array_valid <= array_stays | array_from_entries | (array_from_pins & arrive & in_fields[20]);
     end
   end
 
