@@ -337,7 +337,7 @@ with its units kept as modules: in the slice the four units below, with
 everything inside them flattened, and in the spine every module, added up by
 the unit that holds it. A unit synthesized alone shares no logic across its
 edges, so the kept hierarchy comes out larger than the flat netlist (44,542
-cells against 38,602 in the slice, 59,440 against 51,783 at the top). The
+cells against 38,602 in the slice, 59,168 against 52,388 at the top). The
 unit figures are therefore upper bounds, and their shares are what counts.
 
 .. list-table:: Slice units, run ``unit-cells``
@@ -391,7 +391,7 @@ multiplier can be reduced to a constant one.
      - Flops
      - What sets the size
    * - Reply parser (``u_reply_parser``)
-     - 10,284
+     - 10,111
      - 465
      - headers of the eight buffered reply beats, the array and pass lanes'
        look-ups into the 64 tags and 16 slots with their decoders and row
@@ -417,24 +417,25 @@ multiplier can be reduced to a constant one.
      - the five coefficient entries (800 coefficient bits, survivors and
        targets), the node map, ``DROPPED``, the read select
    * - Request queue (``u_request_queue``)
-     - 4,931
+     - 4,862
      - 1,038
      - 64-entry order queue and the write-order barrier, request assembly,
        the load's tag one-hot
    * - North tracker (``u_north_tracker``)
-     - 2,789
+     - 2,782
      - 170
      - mirror of the slices' north queues with tag and line, last-line flags
        for 64 tags
    * - Write sequencer (``u_write_sequencer``)
-     - 3,367
+     - 3,356
      - 506
      - write order queue for 16 slots, head write, south output credits,
        the next write's tag one-hot, eight copies of the load register
    * - Command port (``u_command``)
-     - 1,480
-     - 55
-     - command decode, busy-tag look-up, command buffer and slot allocation
+     - 1,468
+     - 59
+     - command decode, busy-tag and generation look-ups, command buffer and
+       slot allocation
    * - Completions (``u_done``)
      - 1,350
      - 146
@@ -458,15 +459,15 @@ multiplier can be reduced to a constant one.
      - pattern copies, the step command to the slices, reset synchronizers
        and the four slice reset registers
    * - All units
-     - 59,440
-     - 13,573
-     - against 51,783 cells synthesized flat
+     - 59,168
+     - 13,577
+     - against 52,388 cells synthesized flat
 
 The estimate of 14,000 spine cells was set before the review added the 64
 page-cache tags (finding R3), which let healthy reads run without a slot.
 The tag table, the tag store and the request queue hold a state, a
 generation, a line mask, a page number and a node map copy for each tag, and
-a 64-entry order queue, and take 23,829 (40%) of the kept cells. The slot
+a 64-entry order queue, and take 23,760 (40%) of the kept cells. The slot
 count moves far less. Before each tag kept its own node map copy, the spine
 synthesized flat on its own (``rs_spine`` as top, the flow's settings) had
 47,905 cells with 16 slots and 44,882 with 12, so 12 slots would save 3,023 cells, 1.4% of the placed engine, and cut
@@ -678,3 +679,20 @@ called for each.
        ``head_nodes``; 54,522 cells at the top against the size check's
        51,000; a die of 84,715 um2 against the goal of 83,000. Test: the
        sign-off groups slack, size and goals.
+   * - The command buffer reads its tag's generation from the tag table as
+       the command enters it (``buffer_generation``), in place of a 64-way
+       select on the buffered tag. A tag's generation changes only when a
+       command with that tag is accepted, and only the buffer's command is
+       accepted, so it can change between the two reads only at the edge
+       that takes the command in; a command behind one with its own tag is
+       refused, and a refused command's generation is not used. The array
+       head of the reply parser takes the pins in every cycle in which it is
+       free and no entry waits, as the pass head does, and only
+       ``array_valid`` sees the reply's arrival. No cycle is added.
+     - Global route of ``release-6`` (the change above): setup -30.45 ps at
+       SS after repair, -2,506 ps in all, on 364 endpoints. 140 of them ran
+       from ``accept_tag`` through the generation select and its increment
+       into the order queue's 64 entries, the write sequencer's queue and
+       the tag table; 35 from ``south_in_valid`` and the south header into
+       the array head's word select (-18.4 ps), through the enables of its
+       120 flops. Test: the sign-off group slack.

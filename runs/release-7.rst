@@ -1,0 +1,142 @@
+Layout run of the generation read at the port: release-7
+========================================================
+
+Global route of ``release-6`` (run record "Layout run of the one-hot tag
+store read: release-6") ended 30.45 ps short at SS after its repair, with
+-2,506 ps in all on 364 endpoints. This run builds the engine again from
+synthesis with the RTL change that the plan's "RTL freeze" lists for it. It
+runs in ``/work/main`` with the committed defaults (eight threads for each
+OpenROAD stage) on the slice of ``release-5``, whose inputs did not change.
+
+Cause
+-----
+
+A probe of ``release-6``'s global route database (every violating endpoint
+at SS, grouped by start and end) gave::
+
+    worst    count   total ps  start -> end
+    -30.45      95   -1122.0   u_command.accept_tag[*] -> u_request_queue.g_entry[*].stored[*]
+    -18.41      26    -135.8   south_in_valid -> u_reply_parser.array_word_select[*]
+    -16.07       9     -64.3   south_in_header[*] -> u_reply_parser.array_word_select[*]
+    -14.25      60    -290.7   u_reply_parser.array_word_select[*] -> u_tag_table.g_tag[*].taken[*]
+    -13.58      31    -241.2   u_command.accept_tag[*] -> u_write_sequencer.queue[*]
+     -5.65      14     -45.4   u_command.accept_tag[*] -> u_tag_table.g_tag[*].tag_generation[*]
+
+The 140 endpoints from ``accept_tag`` ran through the command port's 64-way
+select of the buffered tag's generation (``tag_generation[4*buffer_tag +:
+4]``), its increment and the kind select, into every order queue entry, the
+write sequencer's queue and the tag table: 156 ps in the first AO22 of the
+select alone, behind a buffer driving 62 loads at a slew of 84 ps. The 35
+endpoints from the south port ran from ``south_in_valid`` through the array
+head's load enable, which fanned out through three buffers to the head's 120
+flops.
+
+Change
+------
+
+The command buffer reads its tag's generation as the command enters
+(``buffer_generation``), and the array head takes the pins in every cycle in
+which it is free and no entry waits; only ``array_valid`` sees the arrival.
+The plan's "RTL freeze" gives the argument that the generation cannot change
+between the two reads of a command that is accepted.
+
+On this RTL, ``signoff run signoff/rs_engine.toml --only
+lock,design,bench,mutants,coverage -j 4`` passed all five groups, with the
+figures of ``release-6`` (40.22 cycles a page, 40.6 GB/s, 8 cycles) and the
+same two surviving mutants (draws 3 and 30, both in the slice). ``make
+ci-unit`` and the four-state reset check (``tests/xcheck/xcheck.sh``, 3 runs)
+passed.
+
+.. list-table:: Synthesis and floorplan of the engine
+   :header-rows: 1
+
+   * - Figure
+     - ``release-6``
+     - This run
+   * - Cells at the top (with buffers)
+     - 51,783
+     - 52,388
+   * - Area
+     - 7,589.0 um2
+     - 7,654.7 um2
+   * - Size check, cells with buffers and ties aside (``--only size``)
+     - 48,440
+     - 49,178 (PASS, at most 51,000)
+   * - Spine width
+     - 94.176 um
+     - 95.040 um
+   * - Die
+     - 552.960 x 149.580 um (82,712 um2)
+     - 553.824 x 149.580 um (82,841 um2)
+
+Placement
+---------
+
+After the placement's repair, setup is -2.50 ps at SS (TNS -6.04 ps) and
+hold +15.01 ps with ideal clocks. The placement made 1,960 clock gate copies.
+``flow/checks/engine_targets.tcl`` on the placed database passed all 14
+items, with the spine's rows 75.3% filled (at most 80%).
+
+Clock tree
+----------
+
+The tree stage added 82 gate copies and put 3,996 ungated flops behind 282
+leaf buffers. After its repair the slices' registers stand within 4.9 ps of
+the spine's mean at SS and 4.8 ps at FF (spine mean 416.0 ps at SS, 253.3 ps
+at FF), and timing on placement wires is setup +0.08 ps at SS and hold +4.91
+ps at FF.
+
+Trial: smaller leaf groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe of ``release-6``'s global route found the ungated flops' clock 17.8
+ps after the gated flops' on average at SS (472.6 ps against 454.8 ps): a
+leaf buffer drove 14.4 flops on average, a gate copy 4.3. A trial from this
+run's placement, in a checkout of its own, put the ungated flops behind leaf
+buffers of at most six (1,030 buffers). The tree builder then made a tree of
+seven levels above the leaves, against six, and global route ended at
+-11.63 ps after repair with -394.07 ps in all, nearly all from the reply
+parser's word select into the tag table's taken lines. The trial was not
+taken, and the flow keeps groups of 16.
+
+Global route
+------------
+
+Global routing converged with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              513149        207568           40.45%             0 /  0 /  0
+    M3              729041        354211           48.59%             0 /  0 /  0
+    M4              570669        164168           28.77%             0 /  0 /  0
+    M5              539147        162282           30.10%             0 /  0 /  0
+    M6              352290         23918            6.79%             0 /  0 /  0
+    M7              343526         18879            5.50%             0 /  0 /  0
+    Total          3047822        931026           30.55%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 704506 um
+
+Timing at SS on the routed estimates, from the stage's log::
+
+    global_route: before repair
+    worst slack max -69.58
+    worst slack min -4.06
+    tns max -53.69
+    worst slack max -18.62
+    worst slack min 3.80
+
+Worst slack into each group of the earlier misses, from a probe of the
+stage's database: order queue entries +230.8 ps, the write sequencer's queue
++32.5 ps, the tag table's taken lines +1.3 ps, the array head's word select
+-7.3 ps; the tag store's readers +59.2 ps (``send_page``), +50.3 ps
+(``send_nodes``), +47.3 ps (``head_nodes``). Twelve endpoints miss::
+
+    u_request_queue.head[4] -> u_request_queue.read_live                 -18.62
+    u_reply_parser.array_word_select[52] -> array_word_select[47]         -7.31
+    u_reply_parser.word_fragment[3] -> u_slice0/cmd_coef0[1]              -6.09
+    north_cmd_valid -> u_tag_store.map_taken[59]                          -5.97
+    south_in_header[35] -> u_reply_parser.array_word_select[25]           -2.57
+    (seven more, -2.56 to -0.58 ps)
+
+The worst is a sizing miss rather than a long path: ``head[4]``'s scan flop
+drives 15.5 fF at 133 ps, and a BUFx2 behind it drives 17 loads at 122 ps.
+The stage went on to detailed routing, and the ECO's sizing on the extracted
+wires takes these paths.
