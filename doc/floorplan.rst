@@ -8,7 +8,7 @@ mirrored about the y axis (MY). A north strip between the row and the die edge
 carries the clock trunk, the commands from the spine to the slices, the reset
 and test distribution and the north port buffers. A south strip carries the
 south port buffers. The figures on this page are from the floorplan and
-placement of run ``release-6``, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
+placement of run ``release-7``, and are recomputed by ``flow/rs_engine/floorplan.tcl`` from the slice's
 abstract and the spine's synthesized area each time you run it, so they follow
 the RTL.
 
@@ -40,18 +40,18 @@ Row and die
    * - spine rows
      -
      - 229.314
-     - 94.164
+     - 95.028
    * - ``u_slice2``
      - MY
-     - 325.638
+     - 326.502
      - 112.482
    * - ``u_slice3``
      - MY
-     - 440.262
+     - 441.126
      - 112.482
 
 Every block stands on y = 5.400 um and the slices are 136.620 um tall. The
-die is 552.960 um by 149.580 um (82,712 um2, against the goal of at most
+die is 553.824 um by 149.580 um (82,841 um2, against the goal of at most
 83,000 um2).
 
 The die width is the sum of four slice widths, the spine width, four channels
@@ -69,22 +69,22 @@ Spine
 -----
 
 The spine's width is the larger of two figures. The first is the synthesized
-cell area at 59% of the spine's rows (51,783 cells and 7,589.0 um2 give
-94.150 um). The rest of the rows is for the scan flops, which are a quarter
+cell area at 59% of the spine's rows (52,428 cells and 7,654.7 um2 give
+94.965 um). The rest of the rows is for the scan flops, which are a quarter
 larger than the flops they replace, for the repair buffers and for the clock
 tree. The second is the pin count of the busier spine edge at two M5 tracks a
 pin (195 pins, 18.720 um). Area sets the width today, and the result is
-rounded up to 94.176 um on the 0.432 um grid. That is the width that the die
+rounded up to 95.040 um on the 0.432 um grid. That is the width that the die
 is built from. The slices then move east to M5 tracks (see Pins), ``u_slice1``
 by 0.030 um and ``u_slice2`` by 0.018 um, so the spine's rows between the two
-channels are 94.164 um wide, the figure in the table above.
+channels are 95.028 um wide, the figure in the table above.
 
 The fill is set by the die area goal. The node map copy that each tag keeps
-puts 3,840 flops in the spine, and at 55% the spine would be 101.088 um wide
-and the die 83,746 um2.
+puts 3,840 flops in the spine, and at 55% the spine would be 101.952 um wide
+and the die 83,875 um2.
 
-After placement the spine's rows are 75.6% filled, the 1,926 copies of the
-clock gates (see Clock gate copies below) included, which leaves 4.4 points
+After placement the spine's rows are 75.3% filled, the 1,960 copies of the
+clock gates (see Clock gate copies below) included, which leaves 4.7 points
 for the tree's buffers and hold repair below the check's limit of 80%. In an
 earlier spine (run ``engine-place-3``) a fill of 50% was 10 ps slower than
 55%, and 60% was 24 ps faster.
@@ -200,12 +200,12 @@ The placer puts each port buffer between its pin and the logic it serves.
      - 4.3
    * - spine, north
      - 195
-     - 94.164
-     - 10.1
+     - 95.028
+     - 10.2
    * - spine, south
      - 141
-     - 94.164
-     - 13.9
+     - 95.028
+     - 14.0
 
 The other ports stand two M5 tracks (0.096 um) apart in one block centred on
 the spine, in the groups below, listed from west to east.
@@ -294,7 +294,7 @@ Scan chains
 
    * - Chains
      - Domain
-     - Flops (run ``release-6``)
+     - Flops (run ``release-7``)
      - Stitched by
    * - 0 to 7
      - core, in the slices
@@ -302,7 +302,7 @@ Scan chains
      - the RTL, two a slice
    * - 8, 9, 10
      - core, spine
-     - 4,465, 4,465, 4,464
+     - 4,466, 4,466, 4,466
      - ``scan.tcl``
    * - 11
      - ring, spine
@@ -321,29 +321,29 @@ Chain 11 runs on ``ring_clk``, while the SDC times its ``scan_in`` and
 Placement results
 -----------------
 
-.. list-table:: Run ``release-6``, placed, slow corner, ideal clocks
+.. list-table:: Run ``release-7``, placed, slow corner, ideal clocks
    :header-rows: 1
 
    * - Figure
      - Value
    * - Cells at the top, port buffers and clock gate copies included
-     - 61,815 (34,000 planned)
+     - 62,257 (34,000 planned)
    * - Port buffers
      - 4,350
    * - Clock gate copies
-     - 1,926
+     - 1,960
    * - Tap and end cells
      - 2,770
    * - Setup WNS, TNS
-     - -0.15 ps, -0.15 ps
+     - -2.50 ps, -6.04 ps
    * - Hold WNS
-     - +12.97 ps
+     - +15.01 ps
    * - Worst setup into the registers behind the tag store's read
-     - +101.7 ps (``send_page``), +103.2 ps (``send_nodes``), +187.7 ps
+     - +77.8 ps (``send_page``), +76.9 ps (``send_nodes``), +147.1 ps
        (``head_nodes``)
 
-The run record "Layout run of the one-hot tag store read: release-6" gives
-the clock tree and global route of this placement.
+The run record "Layout run of the generation read at the port: release-7"
+gives the clock tree, routing and sign-off of this placement.
 
 Checking the floorplan
 ----------------------

@@ -32,18 +32,18 @@ Outline and pins
      - Value
      - Run
    * - Die
-     - 552.960 x 149.580 um
-     - ``release-6``
+     - 553.824 x 149.580 um
+     - ``release-7``
    * - Row
-     - slices 112.482 x 136.620 um at y = 5.400 um, spine rows 94.164 um
-       wide between the channels (the floorplan sizes the spine at 94.176 um,
+     - slices 112.482 x 136.620 um at y = 5.400 um, spine rows 95.028 um
+       wide between the channels (the floorplan sizes the spine at 95.040 um,
        and the slices' track alignment takes 0.012 um of it), channels 2.142
        to 2.190 um, north strip 7.56 um, south strip 5.40 um
-     - ``release-6``
+     - ``release-7``
    * - Spine port blocks
-     - x = 267.084 to 285.804 um on the north edge, 269.676 to 283.212 um
+     - x = 267.516 to 286.236 um on the north edge, 270.108 to 283.644 um
        on the south edge
-     - ``release-6``
+     - ``release-7``
 
 Signals are routed up to M7, and only up to M6 inside the slices. The grid
 has M1 and M2 rails and straps on M5 to M9, with the supply pins on M9.

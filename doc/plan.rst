@@ -337,7 +337,7 @@ with its units kept as modules: in the slice the four units below, with
 everything inside them flattened, and in the spine every module, added up by
 the unit that holds it. A unit synthesized alone shares no logic across its
 edges, so the kept hierarchy comes out larger than the flat netlist (44,542
-cells against 38,602 in the slice, 59,168 against 52,388 at the top). The
+cells against 38,602 in the slice, 59,168 against 52,428 at the top). The
 unit figures are therefore upper bounds, and their shares are what counts.
 
 .. list-table:: Slice units, run ``unit-cells``
@@ -461,7 +461,7 @@ multiplier can be reduced to a constant one.
    * - All units
      - 59,168
      - 13,577
-     - against 52,388 cells synthesized flat
+     - against 52,428 cells synthesized flat
 
 The estimate of 14,000 spine cells was set before the review added the 64
 page-cache tags (finding R3), which let healthy reads run without a slot.

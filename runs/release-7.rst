@@ -55,7 +55,7 @@ passed.
      - This run
    * - Cells at the top (with buffers)
      - 51,783
-     - 52,388
+     - 52,428
    * - Area
      - 7,589.0 um2
      - 7,654.7 um2
@@ -73,7 +73,9 @@ Placement
 ---------
 
 After the placement's repair, setup is -2.50 ps at SS (TNS -6.04 ps) and
-hold +15.01 ps with ideal clocks. The placement made 1,960 clock gate copies.
+hold +15.01 ps with ideal clocks; the tag store's readers keep +77.8 ps
+(``send_page``), +76.9 ps (``send_nodes``) and +147.1 ps (``head_nodes``). The
+placement made 1,960 clock gate copies.
 ``flow/checks/engine_targets.tcl`` on the placed database passed all 14
 items, with the spine's rows 75.3% filled (at most 80%).
 
