@@ -142,3 +142,46 @@ The worst is a sizing miss rather than a long path: ``head[4]``'s scan flop
 drives 15.5 fF at 133 ps, and a BUFx2 behind it drives 17 loads at 122 ps.
 The stage went on to detailed routing, and the ECO's sizing on the extracted
 wires takes these paths.
+
+Detailed route
+--------------
+
+Detailed routing ended with 0 violations after 13 iterations (43,064 after
+the first, 12,344, 11,491, 844, 153, 69, then 59 to 0), in 1 h 49 min at
+eight threads, with 550,014 um of wire and 937,309 vias; its peak memory was
+26.2 GB. On the extracted wires, before the ECO, setup was -21.14 ps at SS
+and hold -2.49 ps at FF (``release-5``: -41.4 ps and -1.7 ps).
+
+ECO
+---
+
+The ECO stage (``eco.tcl``) on the extracted wires of the routed database,
+from its log::
+
+    eco: before repair, SS setup -21.14 ps, hold 9.77 ps
+    eco: before repair, FF setup 168.52 ps, hold -2.49 ps
+    eco: after setup repair, SS setup 10.02 ps, hold 8.99 ps
+    eco: functional hold repaired, FF setup 170.67 ps, hold 10.00 ps
+    eco: shift hold repaired, FF setup 858.64 ps, hold 10.01 ps
+    eco: functional, after the slice budgets, SS setup 8.17 ps, hold 19.56 ps
+    eco: 4050 cells added, 30 resized, 205 changed flavor only, 8153 nets touched, 400 kept nets split on a pin
+
+After the slice budgets, ``south_in_valid`` still reached three slices after
+its maximum budget at SS (``u_slice0`` by 11.7 ps, ``u_slice2`` by 4.1 ps,
+``u_slice3`` by 0.6 ps), which the second ECO round takes.
+
+The ECO's incremental route of the 8,153 touched nets ended with 0
+violations after 10 iterations (13,895, 2,060, 1,477, 212, 94, 66, 43, 39,
+39, 0) in 53 min; the whole stage took 1 h 41 min.
+
+On the ECO's own extraction, read by the second ECO round before it
+changes anything, setup is +8.30 ps at SS and hold +8.82 ps at FF.
+
+Not yet run
+-----------
+
+The second ECO round, the final stage, GDS, hand-off views, the engine's
+sign-off, flat timing across both levels, the scan flush and ``make
+target-checks`` have not run on this layout when this record was written.
+The slice's sign-off on this RTL (``signoff run signoff/rs_slice.toml -j 4
+--record``) gave ``SIGNOFF PASS rs_slice: 28 passed``.

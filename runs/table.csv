@@ -77,3 +77,8 @@ release-6/load-copies,5_place,0.00070,0.0,0.01325,,,,59136
 release-6/load-copies-cts,6_global_route,,,,60605,,,
 release-6/gate-copies-at-place,5_place,-0.00015,-0.00015,0.01297,,,,61815
 release-6/gate-copies-at-place,6_global_route,-0.03045,-2.50625,0.00373,0,,71957,
+release-7/generation-at-port,5_place,-0.00250,-0.00604,0.01501,,,,62257
+release-7/leaf-groups-of-six,6_global_route,-0.01163,-0.39407,0.00392,0,,,
+release-7/generation-at-port,6_global_route,-0.01862,-0.05369,0.00380,0,,72033,
+release-7/generation-at-port,6_route,-0.02114,,-0.00249,,0,,
+release-7/generation-at-port,6_eco,0.00830,,0.00882,,0,,

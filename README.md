@@ -16,14 +16,15 @@ The figures come from the runs named, at SS with 5% OCV and 30 ps setup
 uncertainty, hold at FF with 8 ps, scan flops and clock gates. The register
 file has a typical view only, so every slice timing, power and drop figure is
 an estimate. The slice gives SIGNOFF PASS on the current RTL. The engine is
-not signed off: its last routed layout and sign-off (`release-5`, SIGNOFF
-FAIL) are of the RTL before the tag store's one-hot read, and the layout run
-of the current RTL (`release-6`) has not been routed (see "Status").
+not signed off: its last sign-off (`release-5`, SIGNOFF FAIL) is of the RTL
+before the tag store's one-hot read, and the layout run of the current RTL
+(`release-7`) is routed through its ECO but not yet signed off (see
+"Status").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | sign-off of `release-5`'s slice on the current RTL (the same figures as `release-4`, which also passed the release bars) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: not routed; placed at setup -0.15 ps (ideal clocks), global route -30.45 ps at SS after repair, hold +3.73 ps, the tag store's readers +40.5 ps or more. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | placement and global route of `release-6`; `release-5` |
+| Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | sign-off of `release-5`'s slice on the current RTL, run with `release-7` (the same figures as `release-4`, which also passed the release bars) |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: routed with 0 violations, setup +8.30 ps at SS and hold +8.82 ps at FF on the extracted wires after the ECO, not yet signed off. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | ECO stage of `release-7`; `release-5` |
 | Timing flat across both levels, four contexts | met | not run on the current RTL; RTL before the one-hot read: functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; 2,056 port timings outside the revised budgets, worst -6.9 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-5` (`release-4`: the same 2,056, worst -14.0 ps, all slice outputs in shift mode) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
@@ -31,11 +32,11 @@ of the current RTL (`release-6`) has not been routed (see "Status").
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.6 GB/s; a slot turns about every 1,600 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
 | SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` in `release-4` (repeats `engine-route-9`, `slice-route-8`) |
 | Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-8` |
-| Channels and strips, die | channels and strips at most 10 um, die at most 83,000 um2 | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 552.960 x 149.580 um (82,712 um2) | `flow/checks/engine_targets.tcl` on the placement of `release-6`, the floorplan of the current RTL |
+| Channels and strips, die | channels and strips at most 10 um, die at most 83,000 um2 | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 553.824 x 149.580 um (82,841 um2) | `flow/checks/engine_targets.tcl` on the placement of `release-7` |
 | Static IR drop, slice share | at most 0.6% | 0.44% on VSS, 0.36% on VDD | `slice-route-8` |
 | Static IR drop, engine share | at most 1.4% | 0.55% on VDD, 0.52% on VSS, each slice loaded with its own run's 29.75 mW | `engine-route-9` |
 | Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-4` (repeats `slice-route-8`, `engine-route-9`) |
-| Cells as placed | about 113,000 | 220,787 (4 x 39,743 + 61,815 at the top, port buffers and clock gate copies included, taps apart), mostly the slice's two 256-bit buffers and the spine's 64-tag tables with a node map copy for each tag (not met); the top's synthesized logic is 48,440 cells, buffers and ties aside, within the size check's 51,000 | top: placement of `release-6`, `signoff run --only size`; slice: `unit-cells`, the plan's "Cell count by unit" |
+| Cells as placed | about 113,000 | 221,229 (4 x 39,743 + 62,257 at the top, port buffers and clock gate copies included, taps apart), mostly the slice's two 256-bit buffers and the spine's 64-tag tables with a node map copy for each tag (not met); the top's synthesized logic is 49,178 cells, buffers and ties aside, within the size check's 51,000 | top: placement of `release-7`, `signoff run --only size`; slice: `unit-cells`, the plan's "Cell count by unit" |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | engine: `signoff run --only mutants` on the current RTL; slice: its sign-off on the current RTL |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
@@ -55,26 +56,27 @@ count (54,522 against 51,000) and on the die area (84,715 against 83,000
 um2).
 
 The tag store now reads its rows through one-hot row selects held in
-registers and OR-AND cells, and the spine's rows are filled to 59% with
-synthesized area (the plan's "RTL freeze"; run record "Layout run of the
-one-hot tag store read: release-6"). The slice is unchanged and gives
+registers and OR-AND cells, the spine's rows are filled to 59% with
+synthesized area, the clock gates are copied at placement, the command
+buffer reads its tag's generation as the command enters, and the reply
+parser's array head takes the pins without the arrival (the plan's "RTL
+freeze"; run records "Layout run of the one-hot tag store read: release-6",
+whose global route missed setup by 30.45 ps, and "Layout run of the
+generation read at the port: release-7"). The slice is unchanged and gives
 SIGNOFF PASS on this RTL, whose bench, mutant and coverage checks run the
 whole engine. For the engine the bench, coverage, mutants, the size check
-(48,440 cells against 51,000), the four-state reset check and the unit
-benches pass on this RTL, the floorplan gives a die of 82,712 um2, and the
-placement meets setup within 0.15 ps with ideal clocks, with the tag store's
-readers at least 101.7 ps clear. The clock gates are now copied at
-placement: copied in the clock tree stage, they had pushed 917 cells into
-the south strip, and global routing overflowed around the tag store.
-Copied at placement, global routing has no overflow, and setup misses by
-30.45 ps after the stage's repair, on the request queue's entry writes and
-the reply parser's word selects. The engine of this RTL has not been routed, signed off,
-flat-timed or scan-flushed. Rows that name `release-5` for the engine are of
-the RTL before the one-hot read; rows that name no run of this RTL come from
-`release-4`.
+(49,178 cells against 51,000), the four-state reset check and the unit
+benches pass on this RTL, and the floorplan gives a die of 82,841 um2. In
+`release-7` global route ended 18.62 ps short on 12 endpoints after its
+repair, detailed routing and the ECO's incremental route ended with 0
+violations, and on the extracted wires after the ECO setup is +8.30 ps at SS
+and hold +8.82 ps at FF. The engine of this RTL has not yet been through its
+second ECO round, final stage, sign-off, flat timing or scan flush. Rows
+that name `release-5` for the engine are of the RTL before the one-hot read;
+rows that name no run of this RTL come from `release-4`.
 
 **The design is not signed off.** The engine of the current RTL is not
-routed, the project's budget table fails in shift mode, and the sustained
+signed off, the project's budget table fails in shift mode, and the sustained
 page rate misses the requirement. Each miss of a sign-off or target run
 stands in `signoff/pending`.
 
@@ -101,14 +103,12 @@ and the scan flush, four-state reset, flat timing and target scripts.
 Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
-- The engine of the current RTL is not routed (run record "Layout run of
-  the one-hot tag store read: release-6"): it stands at global route, with
-  no overflow and setup 30.45 ps short at SS after the stage's repair, on
-  the request queue's entry writes from the command's accepted tag and on
-  the reply parser's word selects. Its detailed route, ECO, sign-off, flat
-  timing, scan flush and target scripts have not run, and its pending rows
-  for setup and flat setup still give `release-5`'s figures, of the RTL
-  before the one-hot read.
+- The engine of the current RTL (run record "Layout run of the generation
+  read at the port: release-7") is routed through its first ECO round; its
+  second ECO round, final stage, sign-off, flat timing, scan flush and
+  target scripts have not run, and its pending rows for setup and flat
+  setup still give `release-5`'s figures, of the RTL before the one-hot
+  read.
 
 - The sustained page rate is 40.22 cycles a page at the worst edge in the
   workload run (seed 21), against 40. Writes give the array to waiting
@@ -187,5 +187,5 @@ fails with a message where OpenROAD, `signoff`, `$FLOW_HOME` or Yosys's
 `read_slang` is missing (no package registry carries them), and then runs
 `make ci`, which runs the bench, mutant and coverage checks beside the flow
 (`CI_FUNCTION_JOBS`, six threads, beside the flow's eight). It passes with an
-empty `HOME`. On a clean clone of commit `aeda00e` it took 1,584 s (26
-minutes) on a machine of 15 cores.
+empty `HOME`. On a clean clone of commit `598f66c` it took 1,912 s (32
+minutes) on a machine of 15 cores, beside a detailed route of eight threads.
