@@ -12,12 +12,11 @@ placement of run ``release-7``, and are recomputed by ``flow/rs_engine/floorplan
 abstract and the spine's synthesized area each time you run it, so they follow
 the RTL.
 
-.. figure:: ../runs/release-5.png
+.. figure:: ../runs/release-7.png
 
-   The routed engine with the four slices merged in (run ``release-5``, from
-   its GDS, the RTL before the tag store's one-hot read, with a spine 13.4 um
-   wider than this page's). The spine fills the middle, and the port buffers
-   line both strips.
+   The routed engine with the four slices merged in (run ``release-7``, from
+   its GDS). The spine fills the middle, and the port buffers line both
+   strips.
 
 Row and die
 -----------

@@ -177,11 +177,28 @@ violations after 10 iterations (13,895, 2,060, 1,477, 212, 94, 66, 43, 39,
 On the ECO's own extraction, read by the second ECO round before it
 changes anything, setup is +8.30 ps at SS and hold +8.82 ps at FF.
 
+Second ECO round and final
+--------------------------
+
+The second round (``eco2.tcl``) changed only the flavor of cells on
+``south_in_valid`` into the slices: 9 cells slowed by flavor, after which no
+slice input stands before its minimum budget at FF or after its maximum at
+SS. Its timing did not move (setup +8.30 ps at SS, hold +8.82 ps at FF).
+The final stage's own extraction gives the same::
+
+    tns max 0.00
+    worst slack max 8.30
+    worst slack min 8.82
+
+.. figure:: release-7.png
+
+   The routed engine, from its GDS (``make engine-final-picture``).
+
 Not yet run
 -----------
 
-The second ECO round, the final stage, GDS, hand-off views, the engine's
-sign-off, flat timing across both levels, the scan flush and ``make
-target-checks`` have not run on this layout when this record was written.
-The slice's sign-off on this RTL (``signoff run signoff/rs_slice.toml -j 4
---record``) gave ``SIGNOFF PASS rs_slice: 28 passed``.
+The hand-off views, the engine's sign-off, flat timing across both levels,
+the scan flush and ``make target-checks`` had not finished on this layout
+when this record was written. The slice's sign-off on this RTL
+(``signoff run signoff/rs_slice.toml -j 4 --record``) gave ``SIGNOFF PASS
+rs_slice: 28 passed``.

@@ -82,3 +82,4 @@ release-7/leaf-groups-of-six,6_global_route,-0.01163,-0.39407,0.00392,0,,,
 release-7/generation-at-port,6_global_route,-0.01862,-0.05369,0.00380,0,,72033,
 release-7/generation-at-port,6_route,-0.02114,,-0.00249,,0,,
 release-7/generation-at-port,6_eco,0.00830,,0.00882,,0,,
+release-7/generation-at-port,6_final,0.00830,0.0,0.00882,,0,,

@@ -8,7 +8,7 @@ to two lost fragments when a degraded read returns. It is built in ASAP7 for
 copies of one hardened coding slice (`rs_slice`, two of them mirrored) around a
 flat spine, in the top level `rs_engine`.
 
-<img src="runs/release-5.png" alt="Routed engine, run release-5, the last routed layout (RTL before the tag store's one-hot read)" width="640">
+<img src="runs/release-7.png" alt="Routed engine, run release-7" width="640">
 
 ## Targets and results
 
@@ -18,13 +18,12 @@ file has a typical view only, so every slice timing, power and drop figure is
 an estimate. The slice gives SIGNOFF PASS on the current RTL. The engine is
 not signed off: its last sign-off (`release-5`, SIGNOFF FAIL) is of the RTL
 before the tag store's one-hot read, and the layout run of the current RTL
-(`release-7`) is routed through its ECO but not yet signed off (see
-"Status").
+(`release-7`) is routed to GDS but not yet signed off (see "Status").
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | sign-off of `release-5`'s slice on the current RTL, run with `release-7` (the same figures as `release-4`, which also passed the release bars) |
-| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: routed with 0 violations, setup +8.30 ps at SS and hold +8.82 ps at FF on the extracted wires after the ECO, not yet signed off. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | ECO stage of `release-7`; `release-5` |
+| Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: routed with 0 violations, setup +8.30 ps at SS and hold +8.82 ps at FF on the final extraction, not yet signed off. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | final stage of `release-7`; `release-5` |
 | Timing flat across both levels, four contexts | met | not run on the current RTL; RTL before the one-hot read: functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
 | Slice budgets revised once | revised and tabulated | revised and tabulated; 2,056 port timings outside the revised budgets, worst -6.9 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-5` (`release-4`: the same 2,056, worst -14.0 ps, all slice outputs in shift mode) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
@@ -69,9 +68,9 @@ whole engine. For the engine the bench, coverage, mutants, the size check
 benches pass on this RTL, and the floorplan gives a die of 82,841 um2. In
 `release-7` global route ended 18.62 ps short on 12 endpoints after its
 repair, detailed routing and the ECO's incremental route ended with 0
-violations, and on the extracted wires after the ECO setup is +8.30 ps at SS
-and hold +8.82 ps at FF. The engine of this RTL has not yet been through its
-second ECO round, final stage, sign-off, flat timing or scan flush. Rows
+violations, and on the final extraction setup is +8.30 ps at SS and hold
++8.82 ps at FF. The engine of this RTL has not yet been through its
+sign-off, flat timing or scan flush. Rows
 that name `release-5` for the engine are of the RTL before the one-hot read;
 rows that name no run of this RTL come from `release-4`.
 
@@ -104,9 +103,9 @@ Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
 - The engine of the current RTL (run record "Layout run of the generation
-  read at the port: release-7") is routed through its first ECO round; its
-  second ECO round, final stage, sign-off, flat timing, scan flush and
-  target scripts have not run, and its pending rows for setup and flat
+  read at the port: release-7") is routed to GDS; its sign-off, flat
+  timing, scan flush and target scripts have not finished, and its pending
+  rows for setup and flat
   setup still give `release-5`'s figures, of the RTL before the one-hot
   read.
 
