@@ -12,12 +12,10 @@ The slice (``rs_slice``) can also be reused on its own, in any of the four
 contexts that it was closed for.
 
 Every figure names the run that gave it, so that a later run can replace
-it. The floorplan and placement of ``release-6`` are of the current RTL, whose
-engine has not been routed; figures that name ``release-5`` come from the
-routed engine of the RTL before the tag store's one-hot read, and figures
-that name ``slice-route-8`` or ``engine-route-9`` from the RTL before the
-port mends, which the release run ``release-4`` repeated. The slice's figures
-are unchanged in both later runs. The register files have a typical view only, so every timing, power and
+it. Figures that name ``release-7`` are of the current RTL, routed; figures
+that name ``slice-route-8`` or ``engine-route-9`` are from the RTL before the
+port mends, which the release run ``release-4`` repeated, and the slice's
+layout is unchanged since. The register files have a typical view only, so every timing, power and
 drop figure that includes a slice is an estimate. The ports and their
 behaviour are specified in the interface specification, which this page does
 not repeat.
@@ -91,16 +89,17 @@ top of it.
      - ``slice-route-8``
    * - Engine grid above the slices
      - 1.4%
-     - 0.55% on VDD, 0.52% on VSS
-     - ``engine-route-9``
+     - 0.55% on VDD, 0.55% on VSS
+     - ``release-7``
    * - Summed, M9 pins to a slice cell
      - 2%
      - 0.96% on VSS, 0.91% on VDD
      - ``slice-route-8`` with ``engine-route-9``
 
 Each of the 32 register files counts the specification's 2 mW. One slice
-takes 29.7 mW at the typical corner on the bench's workload
-(``slice-route-8``).
+takes 30.2 mW at the typical corner on the bench's workload of the current
+RTL (the slice's sign-off run with ``release-7``; 29.7 mW in
+``slice-route-8``).
 
 Clocks
 ------
@@ -116,9 +115,8 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 389.6 / 244.1 ps
-     - ``release-5``, routed, from its hand-off views (``release-6``'s tree
-       on placement wires: 417.7 / 251.5 ps)
+     - 382.1 / 239.4 ps
+     - ``release-7``, routed, from its hand-off views
    * - ``ring_clk``
      - 4.0 ns, asynchronous to ``clk``
      - 10 ns
@@ -126,8 +124,8 @@ Clocks
      - ``unit-cells``, its tree alone at placement
 
 The engine's tree places the registers of all five blocks at the spine's
-mean arrival: in ``release-5`` every slice's mean lay within 5.6 ps of it
-at SS and within 2.7 ps at FF, on the extracted wires after the ECO. Your
+mean arrival: in ``release-7`` every slice's mean lay within 9.2 ps of it
+at SS and within 5.6 ps at FF, on the extracted wires after the ECO. Your
 tree must treat each clock pin as a sink with the insertion delay above at
 each corner, so that the page cache's and the
 transport's registers on the port paths are clocked at the engine's mean

@@ -194,11 +194,76 @@ The final stage's own extraction gives the same::
 
    The routed engine, from its GDS (``make engine-final-picture``).
 
+Hand-off views and flat timing
+------------------------------
+
+``make views RUN=release-7`` wrote every view and the manifest
+(``views_manifest: PASS``). The engine's views give a mean clock arrival of
+382.1 ps at SS and 239.4 ps at FF, setup +8.4 ps at SS and hold +8.8 ps at
+FF. Flat timing of the views, each level's netlist and extracted SPEF, one
+session for each mode and corner, passed in all four::
+
+    flat_timing: FIGURE flat_slack_func_ss_ps 8.4
+    flat_timing: FIGURE flat_slack_func_ff_ps 6.2
+    flat_timing: FIGURE flat_slack_shift_ss_ps 23.8
+    flat_timing: FIGURE flat_slack_shift_ff_ps 6.2
+
+The budget table of the same run::
+
+    budget_table: FIGURE budget_margin_ps -11.3
+    budget_table: FAIL: 2058 port timings outside their budgets, worst shift u_slice0/north_rd_data[218] arrives 3001.3 ps, after its maximum 2990
+
+Against their budgets, by port group (ps)::
+
+    mode   group           bound  budget  outside
+    func   cmd_*           max       895  895.3 (u_slice0)
+    shift  cmd_*           max       895  895.3 (u_slice0)
+    shift  north_rd_data   max      2990  3000.1 to 3001.3
+    shift  south_out_data  max      3000  3010.4 to 3010.7
+    shift  scan_out        max      2990  2998.6 to 2999.4
+
+The shift outputs miss as in every earlier run (the engine's limits give the
+chip 3,000 ps after each output, see the budget page). The step command into
+``u_slice0`` is 0.3 ps after its maximum in flat timing, while the ECO's
+budget step, which times the engine alone, put every slice input inside its
+maximum.
+
+Engine sign-off
+---------------
+
+``signoff run signoff/rs_engine.toml -j 10 --record`` on the final database
+and GDS. A first run found nothing failing under the pending row
+``rs_engine:slack``, which failed the slack group::
+
+    FAIL  slack        36 of 37 items passed, 703 s
+            fail pending/*: nothing fails under the pending row rs_engine:slack: remove the row
+
+The row was dropped and the run started again; its slack group passed all
+36 items. The worst paths of its timing, at SS in functional mode and at FF
+for hold::
+
+    +7.9 ps  south_in_header[43] -> u_reply_parser.array_pattern_choices[8]
+    +7.9 ps  south_in_valid -> u_reply_parser.pass_wanted[1]
+    +8.4 ps  u_reply_parser.array_word_select[27] -> u_tag_table.g_tag[58].u_gate.u_icg
+    hold +8.8 ps  u_tag_store.g_row[55].row[10] -> u_tag_store.g_row[59].row[10]
+
+.. list-table:: Worst slack by mode and corner, sign-off timing (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - ``func``
+     - +7.9
+     - +8.8
+   * - ``shift``
+     - +715.3
+     - +8.8
+
 Not yet run
 -----------
 
-The hand-off views, the engine's sign-off, flat timing across both levels,
-the scan flush and ``make target-checks`` had not finished on this layout
-when this record was written. The slice's sign-off on this RTL
+The engine's sign-off, the scan flush and the summed drop had not finished on
+this layout when this record was written. The slice's sign-off on this RTL
 (``signoff run signoff/rs_slice.toml -j 4 --record``) gave ``SIGNOFF PASS
 rs_slice: 28 passed``.

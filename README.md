@@ -24,16 +24,16 @@ before the tag store's one-hot read, and the layout run of the current RTL
 |---|---|---|---|
 | Slice timing at 1.0 GHz, routed, sign-off | setup and hold met | setup +10.4 ps, hold +6.2 ps at FF; SIGNOFF PASS | sign-off of `release-5`'s slice on the current RTL, run with `release-7` (the same figures as `release-4`, which also passed the release bars) |
 | Engine timing at 1.0 GHz, routed, sign-off | setup and hold met | current RTL: routed with 0 violations, setup +8.30 ps at SS and hold +8.82 ps at FF on the final extraction, not yet signed off. RTL before the one-hot read: setup -32.9 ps at SS on 7 endpoints through the tag store's node map read, hold +8.3 ps at FF; SIGNOFF FAIL (not met) | final stage of `release-7`; `release-5` |
-| Timing flat across both levels, four contexts | met | not run on the current RTL; RTL before the one-hot read: functional setup -32.9 ps at SS (the engine's own tag store paths), hold +6.2 ps at FF; shift mode met (not met) | flat timing of `release-5`'s views (`release-4`: setup +3.9 ps, hold +6.2 ps) |
-| Slice budgets revised once | revised and tabulated | revised and tabulated; 2,056 port timings outside the revised budgets, worst -6.9 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output (not met) | budget table of `release-5` (`release-4`: the same 2,056, worst -14.0 ps, all slice outputs in shift mode) |
+| Timing flat across both levels, four contexts | met | functional setup +8.4 ps at SS, hold +6.2 ps at FF; shift setup +23.8 ps at SS, hold +6.2 ps at FF | flat timing of `release-7`'s views |
+| Slice budgets revised once | revised and tabulated | revised and tabulated; 2,058 port timings outside the revised budgets, worst -11.3 ps on a slice output in shift mode, whose revised budgets (2,990 and 3,000 ps) lie at or below the 3,000 ps that the engine's locked limits give the chip after each engine output, and the step command into `u_slice0` 0.3 ps after its 895 ps in functional mode (not met) | budget table of `release-7` (`release-5`: 2,056, worst -6.9 ps; `release-4`: 2,056, worst -14.0 ps, all slice outputs in shift mode) |
 | Sustained cycles per page, worst edge | at most 40 | 40.22, judged unrounded in hundredths of a cycle, rounded up (not met) | bench `test=workload`, seed 21, figure `page_cycles` |
 | Degraded-read latency | at most 8 cycles | 8 | bench `test=workload`, `test=accumulate` |
 | Sustained degraded reads at a 1,500-cycle round trip, 16 slots | 44 GB/s (the plan's estimate) | 40.6 GB/s; a slot turns about every 1,600 cycles, not 1,500 (not met) | bench `test=workload`, figure `degraded_read_bytes_per_ns` |
-| SLVT share of cells | at most 35% | 3.08% (7,328 of 237,613 cells: 1,174 in each slice, 2,632 at the top) | `make target-slvt` in `release-4` (repeats `engine-route-9`, `slice-route-8`) |
+| SLVT share of cells | at most 35% | 2.41% (5,919 of 245,911 cells: 1,174 in each slice, 1,223 at the top) | `make target-slvt` on `release-7` |
 | Slice utilization | 56% | 55.6% routed, on a fixed die of 112.482 x 136.62 um (15,367 um2, at most 15,400) | `slice-route-8` |
 | Channels and strips, die | channels and strips at most 10 um, die at most 83,000 um2 | channels 2.142 to 2.190 um, strips 7.56 and 5.40 um, die 553.824 x 149.580 um (82,841 um2) | `flow/checks/engine_targets.tcl` on the placement of `release-7` |
 | Static IR drop, slice share | at most 0.6% | 0.44% on VSS, 0.36% on VDD | `slice-route-8` |
-| Static IR drop, engine share | at most 1.4% | 0.55% on VDD, 0.52% on VSS, each slice loaded with its own run's 29.75 mW | `engine-route-9` |
+| Static IR drop, engine share | at most 1.4% | 0.55% on VDD, 0.55% on VSS, each slice loaded with its own sign-off run's 30.20 mW | sign-off of `release-7` |
 | Static IR drop, summed per rail | at most 2% | VSS 0.96%, VDD 0.91% | `make target-ir` in `release-4` (repeats `slice-route-8`, `engine-route-9`) |
 | Cells as placed | about 113,000 | 221,229 (4 x 39,743 + 62,257 at the top, port buffers and clock gate copies included, taps apart), mostly the slice's two 256-bit buffers and the spine's 64-tag tables with a node map copy for each tag (not met); the top's synthesized logic is 49,178 cells, buffers and ties aside, within the size check's 51,000 | top: placement of `release-7`, `signoff run --only size`; slice: `unit-cells`, the plan's "Cell count by unit" |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
@@ -69,8 +69,9 @@ benches pass on this RTL, and the floorplan gives a die of 82,841 um2. In
 `release-7` global route ended 18.62 ps short on 12 endpoints after its
 repair, detailed routing and the ECO's incremental route ended with 0
 violations, and on the final extraction setup is +8.30 ps at SS and hold
-+8.82 ps at FF. The engine of this RTL has not yet been through its
-sign-off, flat timing or scan flush. Rows
++8.82 ps at FF. Flat timing of its hand-off views meets setup and hold in
+both modes. Its sign-off and scan flush had not finished when this was
+written. Rows
 that name `release-5` for the engine are of the RTL before the one-hot read;
 rows that name no run of this RTL come from `release-4`.
 
@@ -103,10 +104,10 @@ Open (each sign-off or target miss stands in `signoff/pending` with its
 figure):
 
 - The engine of the current RTL (run record "Layout run of the generation
-  read at the port: release-7") is routed to GDS; its sign-off, flat
-  timing, scan flush and target scripts have not finished, and its pending
-  rows for setup and flat
-  setup still give `release-5`'s figures, of the RTL before the one-hot
+  read at the port: release-7") is routed to GDS and its flat timing is met;
+  its sign-off, scan flush and summed drop have not finished, and its pending
+  row for flat
+  setup still gives `release-5`'s figure, of the RTL before the one-hot
   read.
 
 - The sustained page rate is 40.22 cycles a page at the worst edge in the
