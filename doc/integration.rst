@@ -266,16 +266,16 @@ that it shifts.
      - ``unit-cells``
    * - 8, 9, 10
      - ``clk``, spine
-     - 3,273
-     - ``unit-cells``
+     - 4,466
+     - ``release-7``
    * - 11
      - ``ring_clk``, spine
      - 101
-     - ``unit-cells``
+     - ``release-7``
 
 The synchronizers' flops stay out of the chains. The scan flush
 (``make scan-flush-engine``) shifted all twelve chains of the routed engine
-whole in ``engine-route-9``.
+whole in ``release-7`` (4,554 s).
 
 Reusing the slice
 -----------------

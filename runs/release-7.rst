@@ -260,10 +260,22 @@ for hold::
      - +715.3
      - +8.8
 
+Scan flush
+----------
+
+``make scan-flush-engine`` on the final database shifted every chain whole::
+
+    scan_flush: chain 8 ok: 4466 flops, pattern at scan_out from edge 4466
+    scan_flush: chain 11 ok: 101 flops, pattern at scan_out from edge 101, inverted
+    scan_flush: bench PASS 12 chains
+    scan_flush: export 14 s, compile 115 s, shift 4422 s, total 4554 s
+
+``make target-slvt`` gave 5,919 SLVT cells of 245,911 (2.41%).
+
 Not yet run
 -----------
 
-The engine's sign-off, the scan flush and the summed drop had not finished on
-this layout when this record was written. The slice's sign-off on this RTL
+The engine's sign-off and the summed drop had not finished on this layout
+when this record was written. The slice's sign-off on this RTL
 (``signoff run signoff/rs_slice.toml -j 4 --record``) gave ``SIGNOFF PASS
 rs_slice: 28 passed``.

@@ -39,7 +39,7 @@ before the tag store's one-hot read, and the layout run of the current RTL
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff run --only design,bench` |
 | Mutants | 26 of 30 and 14 of 20 | engine 28 of 30 and 20 of 20; slice 30 of 30 and 20 of 20 | engine: `signoff run --only mutants` on the current RTL; slice: its sign-off on the current RTL |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff run --only coverage` |
-| Scan chains shift whole | every chain | slice 2 chains (294 s), engine 12 chains, longest 4,420 (3,431 s), both routed; not run on the current RTL's engine | `flow/checks/scan_flush.sh` on `release-5`'s databases |
+| Scan chains shift whole | every chain | slice 2 chains (294 s), engine 12 chains, longest 4,466 (4,554 s), both routed | `flow/checks/scan_flush.sh`: the engine on `release-7`'s database, the slice on `release-5`'s (unchanged since) |
 | No unknown control output after reset | none | none of 11 | `make xcheck` on the current RTL |
 
 ## Status
